@@ -43,6 +43,11 @@ if {[info exists ::env(VIEW_PROPAGATED)] && $::env(VIEW_PROPAGATED)} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The top adds its own uncertainty to every check, so the view's arcs and
+# minimum period carry none. With it, the lane's minimum period read 901.7 ps
+# against its own paths' 874.1 ps.
+set_clock_uncertainty 0 [all_clocks]
+
 # ---------------------------------------------------------------- views
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 
