@@ -78,9 +78,9 @@
       "+test=flow_reuse",
       "+test=lane_move",
       "+test=swap",
-      "+test=five_flows",
-      "+test=long_packets",
-      "+test=dense"
+      "+test=five_flows,long_packets",
+      "+test=dense",
+      "+test=stale_copy,save_overtake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -483,6 +483,7 @@ package pps_ref_pkg;
     int          lane_moves;
     int          lane_returns;
     int          lane_events     [4];
+    logic [63:0] seen            [int][$];
 
     function new();
       flow_count = 0;
@@ -497,6 +498,7 @@ package pps_ref_pkg;
       packet_lane.delete();
       flow_last_lane.delete();
       flow_prior_lane.delete();
+      seen.delete();
       matched      = 0;
       lane_moves   = 0;
       lane_returns = 0;
@@ -561,6 +563,7 @@ package pps_ref_pkg;
       int    packet_id;
       string heads = "";
 
+      seen[slot].push_back(data);
       if (data[EV_TYPE_LSB +: 2] == EV_MARKER || data[EV_TYPE_LSB +: 2] == 2'd3) begin
         return $sformatf("event type %0d on rs_data: %016h", data[EV_TYPE_LSB +: 2], data);
       end

@@ -83,6 +83,8 @@ module pps_tb;
   // ==========================================================================
 
   string             test_name = "workload";
+  string             run_name  = "workload";
+  string             run_tests [$];
   int unsigned       seed      = 1;
   pps_ref_random     random;
   pps_ref_random     jitter;
@@ -90,9 +92,13 @@ module pps_tb;
   pps_ref_model      model;
   pps_ref_scoreboard board;
 
+  // Lanes from the oldest packet start to the latest, as the bench last learned them
+  int                lane_order [$];
+
   int                errors          = 0;
   longint            cycle           = 0;
   longint            cycle_limit     = 600000;
+  longint            test_start_cycle = 0;
   bit                run_over        = 1'b0;
   bit                checks_on       = 1'b0;
 
@@ -104,6 +110,15 @@ module pps_tb;
     if (errors <= ERROR_LIMIT) begin
       $display("BENCH FAIL %0.3f ns %s seed %0d: %s", $realtime, test_name, seed, message);
     end
+  endfunction
+
+  // A directed run's claim that does not hold. It is also raised as $error
+  // after the summary, because Verilator stops at the first $error.
+  string misses [$];
+
+  function automatic void miss(string message);
+    fail(message);
+    misses.push_back(message);
   endfunction
 
   function automatic void note(string message);
@@ -395,8 +410,8 @@ module pps_tb;
     payload_step();
     result_step();
 
-    if (cycle > cycle_limit && !run_over) begin
-      fail($sformatf("watchdog: %0d cycles", cycle));
+    if (cycle - test_start_cycle > cycle_limit && !run_over) begin
+      fail($sformatf("watchdog: %0d cycles", cycle - test_start_cycle));
       finish_run();
     end
     if (errors >= ERROR_LIMIT && !run_over) begin
@@ -814,12 +829,30 @@ module pps_tb;
     do @(negedge clk); while (!rst_n);
   endtask
 
-  task automatic power_up();
+  // Bench objects and settings as at power-up, so that each run of a list
+  // sees the traffic it sees alone
+  function automatic void fresh_state();
     random = new(seed);
     jitter = new(seed + 32'h5eed);
     tables = new(TOKENS_DEFAULT);
     model  = new(tables);
     board  = new();
+
+    cycle_limit       = 600000;
+    payload_noise     = 1'b0;
+    valid_gap_percent = 0;
+    rs_ready_percent  = 100;
+    rs_burst_max      = 1;
+    rs_burst_left     = 0;
+    rs_hold_low       = 1'b0;
+    window_first_beat = -1;
+    window_last_beat  = -1;
+    control_value     = 2'b00;
+    lane_order        = '{3, 2, 1, 0};
+  endfunction
+
+  task automatic power_up();
+    fresh_state();
 
     repeat (4) @(negedge reg_clk);
     wait_cycles(8);
@@ -832,6 +865,18 @@ module pps_tb;
     if (core_resets_seen == 0) begin
       fail("power-up reset was never seen to act");
     end
+  endtask
+
+  // Core reset between the runs of one list
+  task automatic restart();
+    core_reset_assert();
+    while (!core_reset_active) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+    fresh_state();
+    core_reset_release();
+    wait_cycles(16);
   endtask
 
   // ==========================================================================
@@ -852,6 +897,9 @@ module pps_tb;
     end else begin
       $display("BENCH FAIL %0d errors", errors);
     end
+    foreach (misses[k]) begin
+      $error("%s", misses[k]);
+    end
     $finish;
   endtask
 
@@ -859,8 +907,6 @@ module pps_tb;
   // Dispatch order
   // ==========================================================================
 
-  // Lanes from the oldest packet start to the latest, as the bench last learned them
-  int lane_order [$];
   int filler_count = 0;
 
   // Events a packet gives from a given start context, and the context it leaves,
@@ -2313,24 +2359,435 @@ module pps_tb;
     empty_beat_probe();
   endtask
 
+  // ==========================================================================
+  // Directed runs of the review cases
+  // ==========================================================================
 
-  initial begin
-    #0.2;
-    power_up();
-    case (test_name)
-      "workload":     test_workload();
-      "random":       test_random();
-      "registers":    test_registers();
-      "core_reset":   test_core_reset();
-      "reg_reset":    test_reg_reset();
-      "flow_reuse":   test_flow_reuse();
-      "lane_move":    test_lane_move();
-      "swap":         test_swap();
-      "five_flows":   test_five_flows();
-      "long_packets": test_long_packets();
-      "dense":        test_dense();
-      default:        fail({"unknown test ", test_name});
+  function automatic int seen_count(int slot);
+    return board.seen.exists(slot) ? board.seen[slot].size() : 0;
+  endfunction
+
+  // Events taken on rs_data for a slot from index `first` on
+  function automatic void seen_since(int slot, int first, ref logic [63:0] events [$]);
+    events.delete();
+    for (int k = first; k < seen_count(slot); k++) begin
+      events.push_back(board.seen[slot][k]);
+    end
+  endfunction
+
+  // Equal but for the lane field
+  function automatic bit same_results(const ref logic [63:0] seen [$], const ref logic [63:0] expected [$]);
+    if (seen.size() != expected.size()) begin
+      return 1'b0;
+    end
+    foreach (seen[k]) begin
+      if ((seen[k] & ~EVENT_LANE_MASK) !== (expected[k] & ~EVENT_LANE_MASK)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Lane field of a list of events: -1 with no event, -2 with several lanes
+  function automatic int lane_of(const ref logic [63:0] events [$]);
+    int lane = -1;
+
+    foreach (events[k]) begin
+      if (lane == -1) begin
+        lane = events[k][EV_LANE_LSB +: 2];
+      end else if (lane != int'(events[k][EV_LANE_LSB +: 2])) begin
+        return -2;
+      end
+    end
+    return lane;
+  endfunction
+
+  function automatic string lane_text(int lane);
+    if (lane == -1) return "no lane (it gave no event)";
+    if (lane == -2) return "more than one lane";
+    return $sformatf("lane %0d", lane);
+  endfunction
+
+  function automatic string events_text(const ref logic [63:0] events [$], input int limit = 4);
+    string text = $sformatf("%0d events", events.size());
+
+    foreach (events[k]) begin
+      if (k < limit) begin
+        text = {text, $sformatf(" %016h", events[k] & ~EVENT_LANE_MASK)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Moves a lane to the latest start in the bench's copy of the dispatch rank
+  function automatic void started_on(int lane);
+    foreach (lane_order[p]) begin
+      if (lane_order[p] == lane) begin
+        lane_order.delete(p);
+        break;
+      end
+    end
+    lane_order.push_back(lane);
+  endfunction
+
+  // Fillers ahead of the lane, then the packet, drained. The fillers' lanes
+  // are checked here and the packet's by the caller.
+  task automatic steer_packet(int lane, pps_ref_packet packet, string what);
+    pps_ref_packet batch [$];
+    int            lanes [$];
+
+    for (int p = 0; p < lane_order.size() && lane_order[p] != lane; p++) begin
+      batch.push_back(make_filler(1024 - 256 * p));
+    end
+    batch.push_back(packet);
+    predict_lanes(batch, lanes);
+    foreach (batch[k]) begin
+      send(batch[k]);
+    end
+    drain(what);
+    for (int k = 0; k + 1 < batch.size(); k++) begin
+      if (!board.packet_lane.exists(batch[k].id) || board.packet_lane[batch[k].id] != lanes[k]) begin
+        miss($sformatf("%s: steering filler %0d ran on %s, the dispatch rule gives lane %0d", what, k,
+                       lane_text(board.packet_lane.exists(batch[k].id) ? board.packet_lane[batch[k].id] : -1),
+                       lanes[k]));
+      end
+    end
+  endtask
+
+  // Packets of one flow, each but the last ending inside a token that the
+  // next one completes, where the lengths allow. Gives the context after
+  // each packet and each packet's event count.
+  function automatic void build_chain(int slot, int lengths [$], ref pps_ref_packet chain [$],
+                                      ref pps_ref_context contexts [$], ref int counts [$]);
+    pps_ref_context context_now = null;
+    logic [63:0]    events [$];
+    int             token = 0;
+    int             split = 0;
+    int             rest  = 0;
+    int             length;
+
+    chain.delete();
+    contexts.delete();
+    counts.delete();
+    foreach (lengths[step]) begin
+      pps_ref_packet packet = make_packet(slot, step == 0, 1'b0);
+
+      length = lengths[step];
+      fill_sparse(packet, length, 8);
+      for (int k = 0; k < rest && k < length; k++) begin
+        packet.payload[k] = tables.token_byte[token][split + k];
+      end
+      if (step + 1 < lengths.size()) begin
+        token = random.range(0, tables.tokens - 1);
+        split = random.range(1, tables.token_length[token] - 1);
+        if (rest + split <= length) begin
+          for (int k = 0; k < split; k++) begin
+            packet.payload[length - split + k] = tables.token_byte[token][k];
+          end
+          rest = tables.token_length[token] - split;
+        end else begin
+          rest = 0;
+        end
+      end
+      context_now = events_from(context_now, packet, events);
+      chain.push_back(packet);
+      contexts.push_back(context_now);
+      counts.push_back(events.size());
+    end
+  endfunction
+
+  // Events of a packet as the first of a new flow
+  function automatic void fresh_events(pps_ref_packet packet, ref logic [63:0] events [$]);
+    bit flow_new = packet.flow_new;
+
+    packet.flow_new = 1'b1;
+    void'(events_from(null, packet, events));
+    packet.flow_new = flow_new;
+  endfunction
+
+  // Tables over eight letters in which every accepted token gives an event
+  function automatic void letter_tables();
+    tables.randomize_tables(random, '{8'h41, 8'h42, 8'h43, 8'h44, 8'h45, 8'h46, 8'h47, 8'h48}, 0, 40, 25, 100);
+  endfunction
+
+  // --------------------------------------------------------------- stale copy after a flow leaves a lane
+
+  // A1 of slot S saves on lane L and retires, L then scans a long
+  // single-packet flow, A2 runs on another lane, and A3 returns to L. A
+  // lane that kept A1's saved context past its acknowledge starts A3 from
+  // it. The packets are drawn so that A3 gives other events from A1's
+  // context, from A2's and from the initial one.
+  task automatic test_stale_copy();
+    cycle_limit = 300000;
+    letter_tables();
+    write_tables();
+    set_control(1'b1, 1'b1);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      int             lane  = trial;
+      int             other;
+      int             slot  = 300 + 9 * trial;
+      int             mark;
+      int             seen_lane;
+      bit             found = 1'b0;
+      string          what;
+      pps_ref_packet  chain [$];
+      pps_ref_context contexts [$];
+      int             counts [$];
+      logic [63:0]    expected [$];
+      logic [63:0]    stale [$];
+      logic [63:0]    fresh [$];
+      logic [63:0]    seen [$];
+      pps_ref_packet  long_flow;
+
+      for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+        build_chain(slot, '{random.range(24, 64), random.range(24, 64), random.range(24, 48)}, chain, contexts, counts);
+        void'(events_from(contexts[1], chain[2], expected));
+        void'(events_from(contexts[0], chain[2], stale));
+        fresh_events(chain[2], fresh);
+        found = counts[0] > 0 && counts[1] > 0 && counts[2] > 0 &&
+                contexts[0].state != contexts[1].state &&
+                !same_events(expected, stale) && !same_events(expected, fresh);
+      end
+      if (!found) begin
+        fail($sformatf("bench: stale copy trial %0d found no A1, A2, A3 whose A3 shows the context", trial));
+        continue;
+      end
+
+      // A1 on lane L, saved and retired
+      what = $sformatf("stale copy trial %0d, A1", trial);
+      mark = seen_count(slot);
+      steer_packet(lane, chain[0], what);
+      seen_since(slot, mark, seen);
+      seen_lane = lane_of(seen);
+      if (seen_lane != lane) begin
+        miss($sformatf("%s on slot %0d ran on %s, steered to lane %0d", what, slot, lane_text(seen_lane), lane));
+      end
+
+      // Long single-packet flow on lane L, never saved
+      what = $sformatf("stale copy trial %0d, single-packet flow", trial);
+      long_flow = make_filler(2048);
+      steer_packet(lane, long_flow, what);
+      if (!board.packet_lane.exists(long_flow.id) || board.packet_lane[long_flow.id] != lane) begin
+        miss($sformatf("%s ran on %s, steered to lane %0d", what,
+                       lane_text(board.packet_lane.exists(long_flow.id) ? board.packet_lane[long_flow.id] : -1), lane));
+      end
+
+      // A2 on another lane, which loads, saves and retires it
+      what  = $sformatf("stale copy trial %0d, A2", trial);
+      other = lane_order[0] != lane ? lane_order[0] : lane_order[1];
+      mark  = seen_count(slot);
+      steer_packet(other, chain[1], what);
+      seen_since(slot, mark, seen);
+      seen_lane = lane_of(seen);
+      if (seen_lane != other) begin
+        miss($sformatf("%s ran on %s, steered to lane %0d away from lane %0d", what, lane_text(seen_lane), other, lane));
+      end
+
+      // A3 back on lane L
+      what = $sformatf("stale copy trial %0d, A3", trial);
+      mark = seen_count(slot);
+      steer_packet(lane, chain[2], what);
+      seen_since(slot, mark, seen);
+      seen_lane = lane_of(seen);
+      if (seen_lane != lane) begin
+        miss($sformatf("%s ran on %s, steered to lane %0d", what, lane_text(seen_lane), lane));
+      end
+      if (!same_results(seen, expected)) begin
+        if (same_results(seen, stale)) begin
+          miss($sformatf("%s on lane %0d started from A1's context, which lane %0d saved before A2 ran on lane %0d (%s)",
+                         what, lane, lane, other, events_text(seen)));
+        end else if (same_results(seen, fresh)) begin
+          miss($sformatf("%s on lane %0d started from the initial context, not A2's (%s)", what, lane, events_text(seen)));
+        end else begin
+          miss($sformatf("%s on lane %0d gave %s, A2's context gives %s", what, lane,
+                         events_text(seen), events_text(expected)));
+        end
+      end
+      note($sformatf("%s: lane %0d, A2 on lane %0d, %0d events as from A2's context", what, lane, other, seen.size()));
+    end
+  endtask
+
+  // --------------------------------------------------------------- save overtaken by a load
+
+  // A1, B and A2 queued on one lane, A1 short and continuing a flow whose
+  // earlier packet A0 is in the store. A2 must start from the context after
+  // A1, never from the stored one before it. B runs from 4 to 48 bytes so
+  // that A2 needs its context before, at and after A1's save is answered.
+  task automatic test_save_overtake();
+    int b_first = 4;
+    int b_last  = 48;
+
+    cycle_limit = 600000;
+    letter_tables();
+    write_tables();
+    set_control(1'b1, 1'b1);
+
+    for (int b_length = b_first; b_length <= b_last; b_length++) begin
+      int             variant  = b_length - b_first;
+      int             slot_a   = 400 + 10 * variant;
+      int             slot_b   = slot_a + 1 + 4 * (variant % 2);
+      int             a1_length = 4 + 6 * (variant % 3);
+      int             lane;
+      int             mark_a;
+      int             mark_b;
+      int             lanes [$];
+      int             counts [$];
+      bit             found = 1'b0;
+      string          what = $sformatf("save overtake, B of %0d bytes", b_length);
+      pps_ref_packet  chain [$];
+      pps_ref_context contexts [$];
+      pps_ref_packet  fillers [$];
+      pps_ref_packet  b;
+      logic [63:0]    a1_events [$];
+      logic [63:0]    a2_events [$];
+      logic [63:0]    stale [$];
+      logic [63:0]    fresh [$];
+      logic [63:0]    b_events [$];
+      logic [63:0]    expected [$];
+      logic [63:0]    seen_a [$];
+      logic [63:0]    seen_b [$];
+
+      // A0, A1, A2 and B, where A2 from the stored context shows
+      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+        build_chain(slot_a, '{random.range(24, 48), a1_length, random.range(24, 48)}, chain, contexts, counts);
+        void'(events_from(contexts[0], chain[1], a1_events));
+        void'(events_from(contexts[1], chain[2], a2_events));
+        void'(events_from(contexts[0], chain[2], stale));
+        fresh_events(chain[2], fresh);
+        found = counts[1] > 0 && counts[2] > 0 && !same_events(a2_events, stale) && !same_events(a2_events, fresh);
+      end
+      if (found) begin
+        found = 1'b0;
+        b = make_packet(slot_b, 1'b1, variant % 2 == 1);
+        for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+          int token = random.range(0, tables.tokens - 1);
+
+          fill_sparse(b, b_length, 6);
+          if (tables.token_length[token] <= b_length) begin
+            for (int k = 0; k < tables.token_length[token]; k++) begin
+              b.payload[b_length - tables.token_length[token] + k] = tables.token_byte[token][k];
+            end
+          end
+          void'(events_from(null, b, b_events));
+          found = b_events.size() > 0;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("bench: %s found no packets that show the context", what));
+        continue;
+      end
+
+      // A0 alone, saved and retired
+      steer_packet(lane_order[0], chain[0], {what, ", A0"});
+
+      // Two flows in flight on three lanes, the fourth lane free once its
+      // one-beat filler retires, so that A1, B and A2 all take it
+      for (int k = 0; k < 7; k++) begin
+        fillers.push_back(make_filler(k < 3 ? 2048 : 16));
+      end
+      predict_lanes(fillers, lanes);
+      lane = lanes[3];
+      foreach (fillers[k]) begin
+        send(fillers[k]);
+      end
+      wait_sent();
+      wait_cycles(60);
+
+      mark_a = seen_count(slot_a);
+      mark_b = seen_count(slot_b);
+      send(chain[1]);
+      send(b);
+      send(chain[2]);
+      started_on(lane);
+      drain(what);
+
+      foreach (fillers[k]) begin
+        if (!board.packet_lane.exists(fillers[k].id) || board.packet_lane[fillers[k].id] != lanes[k]) begin
+          miss($sformatf("%s: filler %0d ran on %s, the dispatch rule gives lane %0d", what, k,
+                         lane_text(board.packet_lane.exists(fillers[k].id) ? board.packet_lane[fillers[k].id] : -1),
+                         lanes[k]));
+        end
+      end
+      seen_since(slot_a, mark_a, seen_a);
+      seen_since(slot_b, mark_b, seen_b);
+      if (lane_of(seen_a) != lane || lane_of(seen_b) != lane) begin
+        miss($sformatf("%s: A1 and A2 ran on %s and B on %s, steered to lane %0d", what,
+                       lane_text(lane_of(seen_a)), lane_text(lane_of(seen_b)), lane));
+      end
+
+      expected = a1_events;
+      foreach (a2_events[k]) expected.push_back(a2_events[k]);
+      if (!same_results(seen_a, expected)) begin
+        logic [63:0] with_stale [$] = a1_events;
+        logic [63:0] with_fresh [$] = a1_events;
+
+        foreach (stale[k]) with_stale.push_back(stale[k]);
+        foreach (fresh[k]) with_fresh.push_back(fresh[k]);
+        if (same_results(seen_a, with_stale)) begin
+          miss($sformatf("%s: A2 on lane %0d started from the stored context before A1 of %0d bytes, so its load overtook A1's save",
+                         what, lane, a1_length));
+        end else if (same_results(seen_a, with_fresh)) begin
+          miss($sformatf("%s: A2 on lane %0d started from the initial context", what, lane));
+        end else begin
+          miss($sformatf("%s: A1 and A2 on lane %0d gave %s, expected %s", what, lane,
+                         events_text(seen_a, 6), events_text(expected, 6)));
+        end
+      end
+    end
+    note($sformatf("B from %0d to %0d bytes behind A1 of 4, 10 and 16 bytes", b_first, b_last));
+  endtask
+
+  // --------------------------------------------------------------- run list
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":           test_workload();
+      "random":             test_random();
+      "registers":          test_registers();
+      "core_reset":         test_core_reset();
+      "reg_reset":          test_reg_reset();
+      "flow_reuse":         test_flow_reuse();
+      "lane_move":          test_lane_move();
+      "swap":               test_swap();
+      "five_flows":         test_five_flows();
+      "long_packets":       test_long_packets();
+      "dense":              test_dense();
+      "stale_copy":         test_stale_copy();
+      "save_overtake":      test_save_overtake();
+      default:              fail({"unknown test ", name});
     endcase
+  endtask
+
+  // +test takes one name or several joined by commas, run in turn with a
+  // core reset between them, so that the run list stays within sign-off's
+  // count of bench runs
+  initial begin
+    int start;
+    int errors_before;
+
+    #0.2;
+    start    = 0;
+    run_name = test_name;
+    for (int k = 0; k <= run_name.len(); k++) begin
+      if (k == run_name.len() || run_name[k] == ",") begin
+        run_tests.push_back(run_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+
+    power_up();
+    foreach (run_tests[k]) begin
+      if (k > 0) begin
+        restart();
+      end
+      test_name        = run_tests[k];
+      test_start_cycle = cycle;
+      errors_before    = errors;
+      run_test(test_name);
+      $display("TEST %s errors %0d cycles %0d", test_name, errors - errors_before, cycle - test_start_cycle);
+    end
+    test_name = run_name;
     finish_run();
   end
 
