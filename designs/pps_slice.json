@@ -80,7 +80,7 @@
       "+test=swap",
       "+test=five_flows,long_packets",
       "+test=dense",
-      "+test=stale_copy,save_overtake"
+      "+test=stale_copy,save_overtake,event_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -190,6 +190,8 @@ module pps_tb;
   int            packet_count    = 0;
   int            valid_gap_percent = 0;
   bit            payload_noise   = 1'b0;
+  longint        first_offer_cycle = -1;
+  longint        last_accept_cycle = -1;
 
   longint        beats_total          = 0;
   longint        beats_since_reset    = 0;
@@ -272,6 +274,9 @@ module pps_tb;
     if (sending != null && (pl_valid || !jitter.chance(valid_gap_percent))) begin
       drive_beat();
       offering = 1'b1;
+      if (first_offer_cycle < 0) begin
+        first_offer_cycle = cycle;
+      end
     end else begin
       drive_idle_payload(1'b0);
     end
@@ -295,6 +300,7 @@ module pps_tb;
     end
     beats_total++;
     beats_since_reset++;
+    last_accept_cycle = cycle;
     send_beat++;
     if (send_beat == sending.beats()) begin
       packet_last_cycle[sending.id] = cycle;
@@ -1078,12 +1084,16 @@ module pps_tb;
     real    rate;
     real    bytes_per_event;
     real    idle_start_ns;
+    longint burst_first_beat = 0;
+    longint burst_last_beat  = 0;
     pps_ref_packet packet;
+    pps_ref_packet bursts [$];
 
     void'($value$plusargs("rounds=%d", rounds));
     cycle_limit = 200000 + 4000 * rounds;
 
     sparse_tables(60);
+    workload_burst_tables();
     write_tables();
     set_control(1'b1, 1'b1);
 
@@ -1094,6 +1104,17 @@ module pps_tb;
 
     void'($value$plusargs("beats=%d", fixed_beats));
     for (int round = 0; round < rounds; round++) begin
+      // Event bursts halfway through
+      if (round == rounds / 2) begin
+        burst_first_beat = beats;
+        workload_bursts(slots, restart, bursts);
+        foreach (bursts[k]) begin
+          beats  += 4;
+          bytes  += 64;
+          events += bursts[k].events;
+        end
+        burst_last_beat = beats;
+      end
       length = 16 * (fixed_beats > 0 ? fixed_beats : random.range(4, 128));
       for (int flow = 0; flow < 8; flow++) begin
         packet = make_packet(slots[flow], restart[flow], random.chance(4) && round < rounds - 1);
@@ -1108,7 +1129,12 @@ module pps_tb;
 
     window_first_beat = beats_total + beats / 10;
     window_last_beat  = beats_total + beats * 9 / 10;
+    if (burst_first_beat < beats / 10 || burst_last_beat > beats * 9 / 10) begin
+      fail($sformatf("bench: workload bursts at beats %0d..%0d lie outside the measured window %0d..%0d",
+                     burst_first_beat, burst_last_beat, beats / 10, beats * 9 / 10));
+    end
     drain("workload");
+    check_workload_bursts(bursts);
 
     rate = 16.0 * real'(window_last_beat - window_first_beat) / real'(window_last_cycle - window_first_cycle);
     bytes_per_event = real'(bytes) / real'(events);
@@ -2738,6 +2764,193 @@ module pps_tb;
     note($sformatf("B from %0d to %0d bytes behind A1 of 4, 10 and 16 bytes", b_first, b_last));
   endtask
 
+  // --------------------------------------------------------------- event bursts at full rate
+
+  localparam int BURST_PACKETS = 8;
+  localparam int ROUND_PACKETS = 32;
+
+  // Tokens 0 to 7 of four letters each, no letter shared, so that a token
+  // matches only where it is placed. Tokens 0 to 3 enter reported states
+  // and tokens 4 to 7 states that report nothing.
+  function automatic void burst_tables();
+    for (int t = 0; t < TOKEN_ENTRIES; t++) begin
+      for (int k = 0; k < TOKEN_MAX_BYTES; k++) begin
+        tables.token_byte[t][k] = (t < 8 && k < 4) ? 8'(8'h41 + 4 * t + k) : 8'h00;
+      end
+      tables.token_length[t] = t < 8 ? 4'd4 : 4'd0;
+    end
+    for (int j = 0; j < STATES; j++) begin
+      tables.follow[j]       = 32'h0;
+      tables.state_token[j]  = j < 8 ? 5'(j) : 5'd31;
+      tables.state_start[j]  = j < 8;
+      tables.state_report[j] = j < 4;
+    end
+  endfunction
+
+  // 16 tokens back to back, reported or silent
+  function automatic void fill_burst(pps_ref_packet packet, bit reported);
+    int token;
+
+    packet.payload.delete();
+    repeat (16) begin
+      token = random.range(0, 3) + (reported ? 0 : 4);
+      for (int k = 0; k < 4; k++) begin
+        packet.payload.push_back(tables.token_byte[token][k]);
+      end
+    end
+  endfunction
+
+  // Four flows of 64-byte packets, one to a lane, one beat a cycle. In each
+  // round a lane gets 8 packets of 16 reported tokens and then 24 silent
+  // ones, 128 events in 2,048 bytes.
+  task automatic test_event_burst();
+    int            rounds = 4;
+    int            slots [4];
+    int            flow_lane [4];
+    int            lanes_used [int];
+    int            waited = 0;
+    int            lane;
+    longint        first_beat;
+    longint        beats;
+    longint        cycles;
+    real           rate;
+    pps_ref_packet packet;
+    pps_ref_packet reported [4][$];
+
+    void'($value$plusargs("rounds=%d", rounds));
+    cycle_limit = 100000 + 5000 * rounds;
+    burst_tables();
+    write_tables();
+    set_control(1'b1, 1'b1);
+    while (pl_ready !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    for (int flow = 0; flow < 4; flow++) begin
+      slots[flow] = 8 * random.range(0, 255) + 2 * flow;
+    end
+
+    first_beat        = beats_total;
+    first_offer_cycle = -1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < ROUND_PACKETS; k++) begin
+        for (int flow = 0; flow < 4; flow++) begin
+          packet = make_packet(slots[flow], round == 0 && k == 0, 1'b0);
+          fill_burst(packet, k < BURST_PACKETS);
+          send(packet);
+          if (packet.events != (k < BURST_PACKETS ? 16 : 0)) begin
+            fail($sformatf("bench: burst packet %0d of round %0d gives %0d events", k, round, packet.events));
+          end
+          if (k < BURST_PACKETS) begin
+            reported[flow].push_back(packet);
+          end
+        end
+      end
+    end
+    wait_sent();
+
+    // Bytes over the cycles from the first beat offered to the last accepted
+    beats  = beats_total - first_beat;
+    cycles = last_accept_cycle - first_offer_cycle + 1;
+    rate   = 16.0 * real'(beats) / real'(cycles);
+    note($sformatf("%0d rounds, %0d beats in %0d cycles", rounds, beats, cycles));
+    figure("event_burst_bytes_per_cycle", rate);
+    if (rate < 16.0) begin
+      miss($sformatf("bursts of 128 events a lane in 2,048 bytes held the input to %0.3f bytes a cycle, below 16 (%0d beats in %0d cycles)",
+                     rate, beats, cycles));
+    end
+    drain("event burst");
+
+    // One flow on each lane
+    for (int flow = 0; flow < 4; flow++) begin
+      flow_lane[flow] = board.packet_lane.exists(reported[flow][0].id) ? board.packet_lane[reported[flow][0].id] : -1;
+      for (int k = 0; k < reported[flow].size(); k++) begin
+        lane = board.packet_lane.exists(reported[flow][k].id) ? board.packet_lane[reported[flow][k].id] : -1;
+        if (lane != flow_lane[flow]) begin
+          miss($sformatf("event burst flow %0d: packet %0d ran on %s after %s", flow, k, lane_text(lane),
+                         lane_text(flow_lane[flow])));
+          break;
+        end
+      end
+      lanes_used[flow_lane[flow]] = 1;
+    end
+    if (lanes_used.num() != 4 || lanes_used.exists(-1)) begin
+      miss($sformatf("event burst flows ran on lanes %0d %0d %0d %0d, not one flow to a lane",
+                     flow_lane[0], flow_lane[1], flow_lane[2], flow_lane[3]));
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (board.lane_events[l] != 128 * rounds) begin
+        miss($sformatf("event burst: lane %0d sent %0d events, the pattern gives %0d", l, board.lane_events[l], 128 * rounds));
+      end
+    end
+  endtask
+
+  // Bursts inside the workload, on its eight flows, two to a lane. Token 0
+  // is made two bytes long and reported, and every pair of its bytes sits
+  // behind two filler bytes, so that it is the only token that can end
+  // there. The silent packets hold no token.
+  localparam int WORKLOAD_BURST_ROUNDS = 3;
+
+  function automatic void workload_burst_tables();
+    tables.token_length[0] = 4'd2;
+    tables.state_report[0] = 1'b1;
+  endfunction
+
+  function automatic void workload_bursts(const ref int slots [$], ref bit restart [8], ref pps_ref_packet phase [$]);
+    pps_ref_packet packet;
+
+    for (int round = 0; round < WORKLOAD_BURST_ROUNDS; round++) begin
+      for (int k = 0; k < ROUND_PACKETS / 2; k++) begin
+        for (int flow = 0; flow < 8; flow++) begin
+          packet = make_packet(slots[flow], restart[flow], 1'b0);
+          restart[flow] = 1'b0;
+          if (k < BURST_PACKETS / 2) begin
+            repeat (16) begin
+              packet.payload.push_back(8'(random.range(8'h80, 8'hff)));
+              packet.payload.push_back(8'(random.range(8'h80, 8'hff)));
+              packet.payload.push_back(tables.token_byte[0][0]);
+              packet.payload.push_back(tables.token_byte[0][1]);
+            end
+          end else begin
+            fill_sparse(packet, 64, 0);
+          end
+          send(packet);
+          if (packet.events != (k < BURST_PACKETS / 2 ? 16 : 0)) begin
+            fail($sformatf("bench: workload burst packet gives %0d events", packet.events));
+          end
+          phase.push_back(packet);
+        end
+      end
+    end
+  endfunction
+
+  // Each lane must have carried 128 reported events in every burst round
+  task automatic check_workload_bursts(const ref pps_ref_packet phase [$]);
+    int     per_round = phase.size() / WORKLOAD_BURST_ROUNDS;
+    int     lane_events [4];
+    longint first_cycle;
+    longint last_cycle;
+
+    for (int round = 0; round < WORKLOAD_BURST_ROUNDS; round++) begin
+      lane_events = '{0, 0, 0, 0};
+      for (int k = round * per_round; k < (round + 1) * per_round; k++) begin
+        if (phase[k].events > 0 && board.packet_lane.exists(phase[k].id)) begin
+          lane_events[board.packet_lane[phase[k].id]] += phase[k].events;
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_events[lane] != 128) begin
+          miss($sformatf("workload burst round %0d: lane %0d carried %0d reported events, the pattern gives 128",
+                         round, lane, lane_events[lane]));
+        end
+      end
+    end
+    first_cycle = packet_first_cycle[phase[0].id];
+    last_cycle  = packet_last_cycle[phase[phase.size() - 1].id];
+    figure("workload_burst_bytes_per_cycle", 64.0 * real'(phase.size()) / real'(last_cycle - first_cycle + 1));
+  endtask
+
   // --------------------------------------------------------------- run list
 
   task automatic run_test(string name);
@@ -2755,6 +2968,7 @@ module pps_tb;
       "dense":              test_dense();
       "stale_copy":         test_stale_copy();
       "save_overtake":      test_save_overtake();
+      "event_burst":        test_event_burst();
       default:              fail({"unknown test ", name});
     endcase
   endtask
