@@ -69,7 +69,7 @@
       "+test=swap",
       "+test=five_flows,long_packets",
       "+test=dense",
-      "+test=stale_copy,save_overtake,event_burst"
+      "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet"
     ],
     "instance": "dut.u_ctx"
   },

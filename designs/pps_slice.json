@@ -80,7 +80,7 @@
       "+test=swap",
       "+test=five_flows,long_packets",
       "+test=dense",
-      "+test=stale_copy,save_overtake,event_burst"
+      "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,7 +37,7 @@ runs = [
     "+test=swap",
     "+test=five_flows,long_packets",
     "+test=dense",
-    "+test=stale_copy,save_overtake,event_burst",
+    "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet",
 ]
 
 core_clock = {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}

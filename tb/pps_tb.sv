@@ -190,6 +190,8 @@ module pps_tb;
   int            packet_count    = 0;
   int            valid_gap_percent = 0;
   bit            payload_noise   = 1'b0;
+  int            hold_packet     = -1;
+  int            hold_beat       = -1;
   longint        first_offer_cycle = -1;
   longint        last_accept_cycle = -1;
 
@@ -271,7 +273,9 @@ module pps_tb;
       send_beat = 0;
     end
 
-    if (sending != null && (pl_valid || !jitter.chance(valid_gap_percent))) begin
+    if (sending != null && sending.id == hold_packet && send_beat == hold_beat) begin
+      drive_idle_payload(1'b0);
+    end else if (sending != null && (pl_valid || !jitter.chance(valid_gap_percent))) begin
       drive_beat();
       offering = 1'b1;
       if (first_offer_cycle < 0) begin
@@ -440,6 +444,8 @@ module pps_tb;
   logic        ack_err        = 1'b0;
   int          accesses       = 0;
   logic [1:0]  control_value  = 2'b00;
+  longint      request_raised_cycle = -1;
+  longint      ack_seen_cycle       = -1;
 
   // Checked a quarter period after each rising edge of reg_clk, when the
   // slice's outputs have settled and the host's inputs are stable.
@@ -500,6 +506,7 @@ module pps_tb;
     rg_req     = 1'b1;
     host_phase = HOST_REQUEST;
     reg_quiet  = 1'b0;
+    request_raised_cycle = cycle;
     if (write && address == REG_CONTROL && data[0]) begin
       quiet_payload = 1'b0;
     end
@@ -522,6 +529,7 @@ module pps_tb;
     end
     read_data = rg_rdata;
     error     = rg_err;
+    ack_seen_cycle = cycle;
     accesses++;
 
     rg_req     = 1'b0;
@@ -851,6 +859,8 @@ module pps_tb;
     rs_burst_max      = 1;
     rs_burst_left     = 0;
     rs_hold_low       = 1'b0;
+    hold_packet       = -1;
+    hold_beat         = -1;
     window_first_beat = -1;
     window_last_beat  = -1;
     control_value     = 2'b00;
@@ -2951,6 +2961,541 @@ module pps_tb;
     figure("workload_burst_bytes_per_cycle", 64.0 * real'(phase.size()) / real'(last_cycle - first_cycle + 1));
   endtask
 
+  // --------------------------------------------------------------- core reset around a register access
+
+  typedef enum int {RESET_WAITING, RESET_RUNNING, RESET_ANSWERED} reset_point_t;
+
+  int           pulse_acks         = 0;
+  bit           pulse_ack_fell     = 1'b0;
+  bit           pulse_requested    = 1'b0;
+  bit           pulse_answered     = 1'b0;
+  bit           pulse_reset_done   = 1'b0;
+  bit           pulse_over         = 1'b0;
+  bit           pulse_req_at_reset = 1'b0;
+  reset_point_t pulse_point        = RESET_WAITING;
+  logic [31:0]  pulse_rdata        = '0;
+  logic         pulse_err          = 1'b0;
+
+  // One access with a pulse on rst_n alone. RESET_WAITING: the reset acts
+  // first and rg_req rises `delay` clk cycles later. RESET_RUNNING: rst_n
+  // falls `delay` clk cycles after rg_req rises. RESET_ANSWERED: rst_n falls
+  // `delay` clk cycles after rg_ack is seen. rg_req stays high until the
+  // reset has released and six reg_clk cycles more. pulse_point gives where
+  // rst_n fell in fact, seen from the host.
+  task automatic access_across_reset(bit write, logic [11:0] address, logic [31:0] data,
+                                     reset_point_t mode, int delay);
+    pulse_acks       = 0;
+    pulse_ack_fell   = 1'b0;
+    pulse_requested  = 1'b0;
+    pulse_answered   = 1'b0;
+    pulse_reset_done = 1'b0;
+    pulse_over       = 1'b0;
+    pulse_rdata      = 'x;
+    pulse_err        = 1'bx;
+
+    fork
+      // Host
+      begin
+        int waited = 0;
+
+        if (mode == RESET_WAITING) begin
+          while (!core_reset_active) @(negedge clk);
+          wait_cycles(delay);
+        end
+        @(negedge reg_clk);
+        raise_request(write, address, data);
+        access_blocked  = mode == RESET_WAITING;
+        pulse_requested = 1'b1;
+        while (!(pulse_answered && pulse_reset_done) && waited < 4 * REGISTER_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (!pulse_answered) begin
+          miss($sformatf("no rg_ack for a %s of %03h across a core reset", write ? "write" : "read", address));
+        end
+        repeat (6) @(negedge reg_clk);
+        rg_req     = 1'b0;
+        host_phase = HOST_RELEASE;
+        drive_idle_register();
+        waited = 0;
+        while (rg_ack !== 1'b0 && waited < REGISTER_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (rg_ack !== 1'b0) begin
+          miss($sformatf("rg_ack stays high after rg_req fell (%03h, core reset)", address));
+        end
+        host_phase = HOST_IDLE;
+        accesses++;
+        pulse_over = 1'b1;
+      end
+
+      // Acknowledge as the host sees it
+      begin
+        bit previous = 1'b0;
+
+        while (!pulse_over) begin
+          @(negedge reg_clk);
+          if (rg_ack === 1'b1 && !previous) begin
+            pulse_acks++;
+            if (!pulse_answered) begin
+              pulse_rdata = rg_rdata;
+              pulse_err   = rg_err;
+            end
+            pulse_answered = 1'b1;
+          end
+          if (rg_ack !== 1'b1 && previous && rg_req === 1'b1) begin
+            pulse_ack_fell = 1'b1;
+          end
+          previous = rg_ack === 1'b1;
+        end
+      end
+
+      // Reset pulse
+      begin
+        int waited = 0;
+
+        if (mode == RESET_RUNNING) begin
+          while (!pulse_requested) @(negedge clk);
+          wait_cycles(delay);
+        end else if (mode == RESET_ANSWERED) begin
+          while (!pulse_answered && waited < 8 * REGISTER_TIMEOUT) begin
+            @(negedge clk);
+            waited++;
+          end
+          wait_cycles(delay);
+        end
+        core_reset_assert();
+        pulse_req_at_reset = rg_req === 1'b1;
+        pulse_point = mode == RESET_WAITING ? RESET_WAITING : (pulse_answered ? RESET_ANSWERED : RESET_RUNNING);
+        while (!core_reset_active) @(negedge clk);
+        // An access not yet answered may be carried out after release, and
+        // then a CONTROL write enables the payload port
+        if (pulse_point != RESET_ANSWERED) begin
+          quiet_payload = 1'b0;
+        end
+        while (!pulse_requested) @(negedge clk);
+        wait_cycles(8);
+        core_reset_release();
+        wait_cycles(12);
+        pulse_reset_done = 1'b1;
+      end
+    join
+  endtask
+
+  function automatic string point_text(reset_point_t point, int delay);
+    case (point)
+      RESET_WAITING:  return $sformatf("rg_req raised %0d cycles into a core reset", delay);
+      RESET_RUNNING:  return $sformatf("rst_n low %0d cycles after rg_req rose, before rg_ack", delay);
+      default:        return $sformatf("rst_n low %0d cycles after rg_ack rose, rg_req still high", delay);
+    endcase
+  endfunction
+
+  // Handshake of an access across a reset: one acknowledge, held until rg_req falls
+  function automatic void check_pulse_handshake(string what);
+    if (pulse_acks != 1) begin
+      miss($sformatf("%s: rg_ack rose %0d times for one access", what, pulse_acks));
+    end
+    if (pulse_ack_fell) begin
+      miss($sformatf("%s: rg_ack fell while rg_req was still high", what));
+    end
+  endfunction
+
+  typedef enum int {CAUGHT_CONTROL_WRITE, CAUGHT_TABLE_WRITE, CAUGHT_REFUSED_WRITE,
+                    CAUGHT_ID_READ, CAUGHT_TABLE_READ, CAUGHT_CONTROL_READ} caught_access_t;
+
+  function automatic string access_text(caught_access_t kind);
+    case (kind)
+      CAUGHT_CONTROL_WRITE: return "write of 3 to CONTROL";
+      CAUGHT_TABLE_WRITE:   return "table write while disabled";
+      CAUGHT_REFUSED_WRITE: return "table write while enabled";
+      CAUGHT_ID_READ:       return "read of ID";
+      CAUGHT_TABLE_READ:    return "table read";
+      default:              return "read of CONTROL";
+    endcase
+  endfunction
+
+  // One access of a kind, a reset at one point, and the outcomes that the
+  // interface allows for that point
+  task automatic reset_case(caught_access_t kind, reset_point_t mode, int delay, logic [11:0] address,
+                            ref int hits [3]);
+    logic [31:0] old_value = tables.read(address);
+    logic [31:0] new_value = old_value ^ (32'h5a5a_5a5a & defined_bits(address)) ^ 32'h1;
+    logic [31:0] value;
+    string       what;
+
+    // Setup
+    register_write(REG_CONTROL, 32'h0);
+    register_write(address, old_value);
+    case (kind)
+      CAUGHT_REFUSED_WRITE: register_write(REG_CONTROL, 32'h1);
+      CAUGHT_CONTROL_READ:  register_write(REG_CONTROL, 32'h3);
+      default: ;
+    endcase
+
+    case (kind)
+      CAUGHT_CONTROL_WRITE: access_across_reset(1'b1, REG_CONTROL, 32'h3, mode, delay);
+      CAUGHT_TABLE_WRITE,
+      CAUGHT_REFUSED_WRITE: access_across_reset(1'b1, address, new_value, mode, delay);
+      CAUGHT_ID_READ:       access_across_reset(1'b0, REG_ID, jitter.next(), mode, delay);
+      CAUGHT_TABLE_READ:    access_across_reset(1'b0, address, jitter.next(), mode, delay);
+      default:              access_across_reset(1'b0, REG_CONTROL, jitter.next(), mode, delay);
+    endcase
+    hits[pulse_point]++;
+    what = $sformatf("%s, %s", access_text(kind), point_text(pulse_point, delay));
+    check_pulse_handshake(what);
+    if (!pulse_req_at_reset && pulse_point != RESET_WAITING) begin
+      fail($sformatf("bench: %s: rg_req was low when rst_n fell", what));
+    end
+
+    case (kind)
+      CAUGHT_CONTROL_WRITE: begin
+        if (pulse_err !== 1'b0 || pulse_rdata !== 32'h0) begin
+          miss($sformatf("%s: answered rg_err %b rg_rdata %08h, expected 0 and 0", what, pulse_err, pulse_rdata));
+        end
+        register_read(REG_CONTROL, value);
+        if (pulse_point == RESET_ANSWERED && value[1:0] !== 2'b00) begin
+          miss($sformatf("%s: CONTROL reads %0d after release, so the answered write was carried out again", what, value[1:0]));
+        end else if (pulse_point == RESET_WAITING && value[1:0] !== 2'b11) begin
+          miss($sformatf("%s: CONTROL reads %0d after release, the waiting write of 3 was not carried out", what, value[1:0]));
+        end else if (value[1:0] !== 2'b00 && value[1:0] !== 2'b11) begin
+          miss($sformatf("%s: CONTROL reads %0d after release, neither 0 nor the written 3", what, value[1:0]));
+        end
+        if (value[0] === 1'b0 && pl_ready !== 1'b0) begin
+          miss($sformatf("%s: pl_ready %b with CONTROL.enable 0", what, pl_ready));
+        end
+      end
+      CAUGHT_TABLE_WRITE, CAUGHT_REFUSED_WRITE: begin
+        if (pulse_rdata !== 32'h0) begin
+          miss($sformatf("%s: answered rg_rdata %08h to a write", what, pulse_rdata));
+        end
+        register_read(address, value);
+        value &= defined_bits(address);
+        if (kind == CAUGHT_TABLE_WRITE || pulse_point == RESET_WAITING) begin
+          if (pulse_err !== 1'b0 || value !== (new_value & defined_bits(address))) begin
+            miss($sformatf("%s: rg_err %b and %03h reads %08h, expected 0 and the written %08h", what, pulse_err,
+                           address, value, new_value & defined_bits(address)));
+          end
+        end else if (pulse_point == RESET_ANSWERED) begin
+          if (pulse_err !== 1'b1 || value !== old_value) begin
+            miss($sformatf("%s: rg_err %b and %03h reads %08h after release, expected the refusal and %08h, so the refused write was carried out again",
+                           what, pulse_err, address, value, old_value));
+          end
+        end else if (!(pulse_err === 1'b1 && value === old_value) &&
+                     !(pulse_err === 1'b0 && value === (new_value & defined_bits(address)))) begin
+          miss($sformatf("%s: rg_err %b and %03h reads %08h, which match neither a refusal (old %08h) nor an accepted write (%08h)",
+                         what, pulse_err, address, value, old_value, new_value & defined_bits(address)));
+        end
+        register_write(REG_CONTROL, 32'h0);
+        register_write(address, old_value);
+      end
+      CAUGHT_ID_READ: begin
+        if (pulse_err !== 1'b0 || pulse_rdata !== ID_BASE) begin
+          miss($sformatf("%s: answered rg_err %b rg_rdata %08h, expected 0 and %08h", what, pulse_err, pulse_rdata, ID_BASE));
+        end
+      end
+      CAUGHT_TABLE_READ: begin
+        if (pulse_err !== 1'b0 || (pulse_rdata & defined_bits(address)) !== old_value) begin
+          miss($sformatf("%s: answered rg_err %b rg_rdata %08h, expected 0 and %08h", what, pulse_err, pulse_rdata, old_value));
+        end
+      end
+      default: begin
+        if (pulse_err !== 1'b0 ||
+            (pulse_point == RESET_WAITING  && pulse_rdata[1:0] !== 2'b00) ||
+            (pulse_point == RESET_ANSWERED && pulse_rdata[1:0] !== 2'b11) ||
+            (pulse_rdata[1:0] !== 2'b00 && pulse_rdata[1:0] !== 2'b11)) begin
+          miss($sformatf("%s: answered rg_err %b rg_rdata %08h for CONTROL of 3 before the reset and 0 after",
+                         what, pulse_err, pulse_rdata));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic test_answered_reset();
+    logic [11:0]   token_address = REG_TOKEN_BASE + 12'(4 * 3);
+    logic [11:0]   state_address = REG_STATE_BASE + 12'd5;
+    logic [31:0]   old_value;
+    logic [31:0]   value;
+    longint        answer_cycles;
+    int            hits [3];
+    int            last_delay;
+    int            ready_cycles;
+    logic          error;
+    pps_ref_packet packet;
+
+    cycle_limit = 600000;
+    alphabet_tables(6, 10);
+    write_tables();
+
+    // (a) CONTROL.enable written and answered, then rst_n pulsed with rg_req still high
+    register_write(REG_CONTROL, 32'h0);
+    access_across_reset(1'b1, REG_CONTROL, 32'h1, RESET_ANSWERED, 0);
+    if (pulse_point != RESET_ANSWERED || !pulse_req_at_reset) begin
+      fail("bench: answered reset (a): the reset did not fall between rg_ack and the end of rg_req");
+    end
+    check_pulse_handshake("answered reset (a)");
+    if (pulse_err !== 1'b0) begin
+      miss($sformatf("answered reset (a): the write of CONTROL.enable was answered with rg_err %b", pulse_err));
+    end
+    register_read(REG_CONTROL, value);
+    if (value[1:0] !== 2'b00) begin
+      miss($sformatf("answered reset (a): CONTROL reads %0d after a core reset that followed the answered write of enable, so the write was carried out again",
+                     value[1:0]));
+    end
+    packet = make_packet(21, 1'b1, 1'b1);
+    fill_alphabet(packet, 64, 6, 10);
+    send(packet);
+    ready_cycles = 0;
+    repeat (300) begin
+      @(negedge clk);
+      ready_cycles += pl_ready !== 1'b0;
+    end
+    if (ready_cycles > 0) begin
+      miss($sformatf("answered reset (a): pl_ready was high on %0d of 300 cycles after the core reset with no write of CONTROL.enable since",
+                     ready_cycles));
+    end
+    if (packet_first_cycle.exists(packet.id)) begin
+      miss("answered reset (a): a packet started after the core reset with no write of CONTROL.enable since");
+    end
+    set_control(1'b1, 1'b0);
+    drain("answered reset (a)");
+
+    // (b) Table write refused while enabled, then rst_n pulsed with rg_req still high
+    old_value = tables.read(token_address);
+    access_across_reset(1'b1, token_address, ~old_value, RESET_ANSWERED, 0);
+    if (pulse_point != RESET_ANSWERED || !pulse_req_at_reset) begin
+      fail("bench: answered reset (b): the reset did not fall between rg_ack and the end of rg_req");
+    end
+    check_pulse_handshake("answered reset (b)");
+    if (pulse_err !== 1'b1) begin
+      miss($sformatf("answered reset (b): a table write while enabled was answered with rg_err %b, expected 1", pulse_err));
+    end
+    register_read(token_address, value);
+    if (value !== old_value) begin
+      miss($sformatf("answered reset (b): TOKEN_LO[3] reads %08h after the core reset, the refused write of %08h was carried out again (before %08h)",
+                     value, ~old_value, old_value));
+    end
+    register_check(REG_CONTROL, 32'h0, "answered reset (b) CONTROL");
+
+    // (c) Resets at points through an access: waiting in the reset, from
+    // rg_req to rg_ack every two cycles, and after rg_ack
+    register_access(1'b0, REG_ID, 32'h0, value, error);
+    answer_cycles = ack_seen_cycle - request_raised_cycle;
+    last_delay    = int'(answer_cycles) + 6;
+    note($sformatf("a read of ID took %0d clk cycles from rg_req to rg_ack", answer_cycles));
+    for (int kind = CAUGHT_CONTROL_WRITE; kind <= CAUGHT_CONTROL_READ; kind++) begin
+      hits = '{0, 0, 0};
+      for (int delay = 0; delay <= 4; delay += 4) begin
+        reset_case(caught_access_t'(kind), RESET_WAITING, delay, kind == CAUGHT_TABLE_READ ? state_address : token_address, hits);
+      end
+      for (int delay = 0; delay <= last_delay; delay += 2) begin
+        reset_case(caught_access_t'(kind), RESET_RUNNING, delay, kind == CAUGHT_TABLE_READ ? state_address : token_address, hits);
+      end
+      for (int delay = 0; delay <= 8; delay += 4) begin
+        reset_case(caught_access_t'(kind), RESET_ANSWERED, delay, kind == CAUGHT_TABLE_READ ? state_address : token_address, hits);
+      end
+      note($sformatf("%s: %0d resets with the access waiting, %0d before rg_ack, %0d after", access_text(caught_access_t'(kind)),
+                     hits[RESET_WAITING], hits[RESET_RUNNING], hits[RESET_ANSWERED]));
+      if (hits[RESET_RUNNING] == 0) begin
+        fail($sformatf("bench: %s: no reset fell between rg_req and rg_ack", access_text(caught_access_t'(kind))));
+      end
+    end
+
+    // Traffic after the last reset
+    check_tables("tables after the resets");
+    set_control(1'b1, 1'b1);
+    repeat (40) begin
+      packet = make_packet(random.range(0, 2047), 1'b1, random.chance(50));
+      fill_alphabet(packet, random.range(1, 200), 6, 10);
+      send(packet);
+    end
+    drain("answered reset traffic");
+  endtask
+
+  // --------------------------------------------------------------- enable cleared inside a packet
+
+  // Holds a packet before beat `beat` and clears CONTROL.enable. The beat
+  // goes `offset` clk cycles after rg_req rises, or after the write is
+  // answered when offset is negative.
+  task automatic clear_enable_at(pps_ref_packet held, int beat, int offset);
+    int  waited = 0;
+    bit  written = 1'b0;
+
+    hold_packet = held.id;
+    hold_beat   = beat;
+    while (!(sending == held && send_beat == beat) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(sending == held && send_beat == beat)) begin
+      fail($sformatf("bench: the driver never reached beat %0d of packet %0d", beat, held.id));
+    end
+    request_raised_cycle = -1;
+    fork
+      begin
+        register_write(REG_CONTROL, {30'h0, control_value[1], 1'b0});
+        written = 1'b1;
+      end
+      begin
+        if (offset < 0) begin
+          while (!written) @(negedge clk);
+        end else begin
+          while (request_raised_cycle < 0) @(negedge clk);
+          wait_cycles(offset);
+        end
+        hold_packet = -1;
+      end
+    join
+  endtask
+
+  // An 8-beat packet P and a 2-beat packet Q behind it, enable cleared with
+  // the driver held at one beat. P must be taken to its end, Q either
+  // started before the clear was answered or not at all until enable is
+  // set again.
+  task automatic disable_case(string what, int beat_of_p, int offset, ref int q_before, ref int q_after,
+                              ref int last_after);
+    pps_ref_packet p = make_packet(700 + packet_count % 600, 1'b1, 1'b0);
+    pps_ref_packet q = make_packet(1500 + packet_count % 500, 1'b1, 1'b1);
+    logic [11:0]   address = REG_TOKEN_BASE + 12'(4 * (packet_count % tables.tokens) + 1);
+    logic [31:0]   old_value = tables.read(address);
+    logic [31:0]   value;
+    logic [31:0]   status;
+    logic          error;
+    logic [63:0]   expected [$];
+    logic [63:0]   seen [$];
+    int            mark = seen_count(p.slot);
+    int            waited;
+    int            polls = 0;
+    bit            q_started;
+
+    fill_sparse(p, 128, 10);
+    fill_sparse(q, 32, 10);
+    void'(events_from(null, p, expected));
+    send(p);
+    send(q);
+    clear_enable_at(beat_of_p >= 0 ? p : q, beat_of_p >= 0 ? beat_of_p : 0, offset);
+
+    // P to its last beat
+    waited = 0;
+    while (!packet_last_cycle.exists(p.id) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!packet_last_cycle.exists(p.id)) begin
+      miss($sformatf("%s: the packet stopped after %0d of its 8 beats once enable was cleared", what, send_beat));
+    end else if (packet_last_cycle[p.id] > ack_seen_cycle) begin
+      last_after++;
+    end
+
+    // Q started before the clear was answered, or not at all
+    if (packet_first_cycle.exists(q.id)) begin
+      if (packet_first_cycle[q.id] > ack_seen_cycle) begin
+        miss($sformatf("%s: a new packet started %0d cycles after the write that cleared enable was answered",
+                       what, packet_first_cycle[q.id] - ack_seen_cycle));
+      end
+      q_before++;
+      waited = 0;
+      while (!packet_last_cycle.exists(q.id) && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!packet_last_cycle.exists(q.id)) begin
+        miss($sformatf("%s: a packet started before enable was cleared stopped before its last beat", what));
+      end
+    end else begin
+      q_after++;
+    end
+    q_started = packet_first_cycle.exists(q.id);
+
+    // pl_ready low, no beat of a new packet taken
+    wait_cycles(4);
+    repeat (200) begin
+      @(negedge clk);
+      if (pl_ready !== 1'b0) begin
+        miss($sformatf("%s: pl_ready %b with enable cleared and the started packets taken", what, pl_ready));
+        break;
+      end
+    end
+    if (!q_started && packet_first_cycle.exists(q.id)) begin
+      miss($sformatf("%s: a beat of a new packet was taken while CONTROL.enable was 0", what));
+    end
+
+    // STATUS.busy falls once the packets have retired
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b0 && polls < 100);
+    if (status[0] !== 1'b0) begin
+      miss($sformatf("%s: STATUS.busy stays set with enable cleared (%08h)", what, status));
+    end
+    seen_since(p.slot, mark, seen);
+    if (!same_results(seen, expected)) begin
+      miss($sformatf("%s: the packet gave %s, expected %s", what, events_text(seen), events_text(expected)));
+    end
+
+    // Table writes accepted once drained
+    register_access(1'b1, address, ~old_value, value, error);
+    if (error !== 1'b0) begin
+      miss($sformatf("%s: a table write after the slice drained was refused", what));
+    end
+    register_check(address, ~old_value, {what, ", table write once drained"});
+    register_write(address, old_value);
+
+    // Traffic again once enable is set
+    set_control(1'b1, control_value[1]);
+    if (!q_started) begin
+      waited = 0;
+      while (!packet_first_cycle.exists(q.id) && waited < 300) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!packet_first_cycle.exists(q.id)) begin
+        miss($sformatf("%s: no packet was taken after enable was set again", what));
+      end
+    end
+    drain(what);
+  endtask
+
+  task automatic test_disable_mid_packet();
+    int q_before   = 0;
+    int q_after    = 0;
+    int last_after = 0;
+
+    cycle_limit = 600000;
+    sparse_tables(100);
+    write_tables();
+    set_control(1'b1, 1'b1);
+
+    disable_case("enable cleared after beat 3 of 8", 3, -1, q_before, q_after, last_after);
+    if (last_after != 1) begin
+      fail("bench: the clear after beat 3 was answered after the packet's last beat");
+    end
+
+    // Last beat let go from before the write reaches the core to after its answer
+    q_before   = 0;
+    q_after    = 0;
+    last_after = 0;
+    for (int offset = 0; offset <= 48; offset += 3) begin
+      disable_case($sformatf("enable cleared at the last beat, offset %0d", offset), 7, offset, q_before, q_after, last_after);
+    end
+    note($sformatf("last beat: %0d times after the clear was answered; next packet %0d times before, %0d after",
+                   last_after, q_before, q_after));
+    if (last_after == 0 || q_after == 0) begin
+      fail("bench: the last-beat sweep never had the clear answered ahead of the last beat");
+    end
+
+    // Between packets
+    q_before = 0;
+    q_after  = 0;
+    for (int offset = 0; offset <= 48; offset += 3) begin
+      disable_case($sformatf("enable cleared between packets, offset %0d", offset), -1, offset, q_before, q_after, last_after);
+    end
+    note($sformatf("between packets: next packet %0d times before the clear, %0d after", q_before, q_after));
+    if (q_before == 0 || q_after == 0) begin
+      fail("bench: the sweep between packets did not place the next packet both before and after the clear");
+    end
+  endtask
+
   // --------------------------------------------------------------- run list
 
   task automatic run_test(string name);
@@ -2969,6 +3514,8 @@ module pps_tb;
       "stale_copy":         test_stale_copy();
       "save_overtake":      test_save_overtake();
       "event_burst":        test_event_burst();
+      "answered_reset":     test_answered_reset();
+      "disable_mid_packet": test_disable_mid_packet();
       default:              fail({"unknown test ", name});
     endcase
   endtask
