@@ -146,13 +146,13 @@ module pps_lane #(
   logic [6:0]   read_address;
   logic [127:0] read_data;
   logic [7:0]   write_pointer;
-  logic [3:0]   desc_write;
-  logic [7:0][10:0] desc_slot;
-  logic [7:0]   desc_flow_new;
-  logic [7:0]   desc_flow_end;
-  logic [7:0]   desc_complete;
-  logic [7:0][6:0] desc_end_address;
-  logic [7:0][3:0] desc_end_bytes;
+  logic [5:0]   desc_write;
+  logic [31:0][10:0] desc_slot;
+  logic [31:0]  desc_flow_new;
+  logic [31:0]  desc_flow_end;
+  logic [31:0]  desc_complete;
+  logic [31:0][6:0] desc_end_address;
+  logic [31:0][3:0] desc_end_bytes;
 
   pps_lane_buffer u_buffer (
     .clk             (gated_clk),

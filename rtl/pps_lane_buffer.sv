@@ -24,13 +24,13 @@ module pps_lane_buffer (
   output logic                 buffer_room,
 
   // descriptors
-  output logic [3:0]           desc_write,
-  output logic [7:0][10:0]     desc_slot,
-  output logic [7:0]           desc_flow_new,
-  output logic [7:0]           desc_flow_end,
-  output logic [7:0]           desc_complete,
-  output logic [7:0][6:0]      desc_end_address,
-  output logic [7:0][3:0]      desc_end_bytes
+  output logic [5:0]           desc_write,
+  output logic [31:0][10:0]    desc_slot,
+  output logic [31:0]          desc_flow_new,
+  output logic [31:0]          desc_flow_end,
+  output logic [31:0]          desc_complete,
+  output logic [31:0][6:0]     desc_end_address,
+  output logic [31:0][3:0]     desc_end_bytes
 );
 
   // Words that the top may still send after in_ready falls, plus the beat
@@ -60,9 +60,9 @@ module pps_lane_buffer (
   );
 
   // ---------------------------------------------------------------- write side
-  logic [2:0] desc_current;
+  logic [4:0] desc_current;
 
-  assign desc_current = in_first ? desc_write[2:0] : desc_write[2:0] - 3'd1;
+  assign desc_current = in_first ? desc_write[4:0] : desc_write[4:0] - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,7 +72,7 @@ module pps_lane_buffer (
     else if (in_valid) begin
       write_pointer <= write_pointer + 8'd1;
       if (in_first) begin
-        desc_write <= desc_write + 4'd1;
+        desc_write <= desc_write + 6'd1;
       end
     end
   end
@@ -81,9 +81,9 @@ module pps_lane_buffer (
   // fields are looked at only once its first word is in the buffer.
   always_ff @(posedge clk) begin
     if (in_valid && in_first) begin
-      desc_slot[desc_write[2:0]]     <= in_slot;
-      desc_flow_new[desc_write[2:0]] <= in_flow_new;
-      desc_flow_end[desc_write[2:0]] <= in_flow_end;
+      desc_slot[desc_write[4:0]]     <= in_slot;
+      desc_flow_new[desc_write[4:0]] <= in_flow_new;
+      desc_flow_end[desc_write[4:0]] <= in_flow_end;
     end
     if (in_valid && (in_first || in_last)) begin
       desc_complete[desc_current] <= in_last;

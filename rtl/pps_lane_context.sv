@@ -7,10 +7,10 @@ module pps_lane_context (
   input  logic                 reset_n,
 
   // descriptors
-  input  logic [3:0]           desc_write,
-  input  logic [7:0][10:0]     desc_slot,
-  input  logic [7:0]           desc_flow_new,
-  input  logic [7:0]           desc_flow_end,
+  input  logic [5:0]           desc_write,
+  input  logic [31:0][10:0]    desc_slot,
+  input  logic [31:0]          desc_flow_new,
+  input  logic [31:0]          desc_flow_end,
 
   // packet starts
   output logic                 start_allowed,
@@ -49,9 +49,9 @@ module pps_lane_context (
   // ---------------------------------------------------------------- packet pointers
   // Descriptors from desc_end to desc_start have started and not yet ended,
   // those from desc_done to desc_end have ended and wait for done.
-  logic [3:0] desc_start;
-  logic [3:0] desc_end;
-  logic [3:0] desc_done;
+  logic [5:0] desc_start;
+  logic [5:0] desc_end;
+  logic [5:0] desc_done;
 
   logic save_new;
   logic save_issue;
@@ -87,7 +87,7 @@ module pps_lane_context (
   // The next packet to start and its slot comparisons are registered one
   // cycle ahead, so that the choice below is a few gates deep. A descriptor
   // is seen one cycle after it is written.
-  logic [3:0]        start_next;
+  logic [5:0]        start_next;
   logic [10:0]       next_slot;
   logic [10:0]       previous_after;
   logic [COPIES-1:0][10:0] copy_slot_after;
@@ -96,7 +96,7 @@ module pps_lane_context (
   logic [10:0]       candidate_slot;
   logic              candidate_new;
   logic              candidate_flow_end;
-  logic [7:0]        slot_equal;
+  logic [31:0]       slot_equal;
   logic [COPIES-1:0] copy_equal;
   logic              previous_equal;
 
@@ -104,8 +104,8 @@ module pps_lane_context (
   logic [10:0]       previous_slot;
   logic              previous_flow_end;
 
-  assign start_next     = desc_start + 4'(start_issue);
-  assign next_slot      = desc_slot[start_next[2:0]];
+  assign start_next     = desc_start + 6'(start_issue);
+  assign next_slot      = desc_slot[start_next[4:0]];
   assign previous_after = start_issue ? candidate_slot : previous_slot;
 
   always_comb begin
@@ -125,10 +125,10 @@ module pps_lane_context (
 
   always_ff @(posedge clk) begin
     candidate_slot     <= next_slot;
-    candidate_new      <= desc_flow_new[start_next[2:0]];
-    candidate_flow_end <= desc_flow_end[start_next[2:0]];
+    candidate_new      <= desc_flow_new[start_next[4:0]];
+    candidate_flow_end <= desc_flow_end[start_next[4:0]];
     previous_equal     <= previous_after == next_slot;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 32; i++) begin
       slot_equal[i] <= desc_slot[i] == next_slot;
     end
     for (int e = 0; e < COPIES; e++) begin
@@ -140,21 +140,21 @@ module pps_lane_context (
   assign start_flow_end = candidate_flow_end;
 
   // ---------------------------------------------------------------- hazards
-  logic [7:0] desc_started;
-  logic [7:0] hazard;
-  logic [7:0] hazard_left;
-  logic [7:0] ending_onehot;
+  logic [31:0] desc_started;
+  logic [31:0] hazard;
+  logic [31:0] hazard_left;
+  logic [31:0] ending_onehot;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       desc_started <= '0;
     end
     else begin
-      for (int i = 0; i < 8; i++) begin
-        if (start_issue && desc_start[2:0] == 3'(i)) begin
+      for (int i = 0; i < 32; i++) begin
+        if (start_issue && desc_start[4:0] == 5'(i)) begin
           desc_started[i] <= 1'b1;
         end
-        else if (end_valid && desc_end[2:0] == 3'(i)) begin
+        else if (end_valid && desc_end[4:0] == 5'(i)) begin
           desc_started[i] <= 1'b0;
         end
       end
@@ -162,9 +162,9 @@ module pps_lane_context (
   end
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 32; i++) begin
       hazard[i]        = desc_started[i] && slot_equal[i];
-      ending_onehot[i] = end_valid && (desc_end[2:0] == 3'(i));
+      ending_onehot[i] = end_valid && (desc_end[4:0] == 5'(i));
     end
     hazard_left = hazard & ~ending_onehot;
   end
@@ -314,10 +314,10 @@ module pps_lane_context (
     end
     else begin
       if (start_issue) begin
-        desc_start <= desc_start + 4'd1;
+        desc_start <= desc_start + 6'd1;
       end
       if (end_valid) begin
-        desc_end <= desc_end + 4'd1;
+        desc_end <= desc_end + 6'd1;
       end
       if (save_ack) begin
         copy_ack            <= ring_next(copy_ack);
@@ -377,7 +377,7 @@ module pps_lane_context (
   logic       done_now;
 
   assign done_now = (desc_done != desc_end)
-                 && (desc_flow_end[desc_done[2:0]] || acks_unused != 3'd0);
+                 && (desc_flow_end[desc_done[4:0]] || acks_unused != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -388,10 +388,10 @@ module pps_lane_context (
     else begin
       done_valid <= done_now;
       if (done_now) begin
-        desc_done <= desc_done + 4'd1;
+        desc_done <= desc_done + 6'd1;
       end
       acks_unused <= acks_unused + 3'(save_ack)
-                   - 3'(done_now && !desc_flow_end[desc_done[2:0]]);
+                   - 3'(done_now && !desc_flow_end[desc_done[4:0]]);
     end
   end
 

@@ -13,9 +13,9 @@ module pps_lane_read (
   input  logic [127:0]         read_data,
 
   // descriptors
-  input  logic [7:0]           desc_complete,
-  input  logic [7:0][6:0]      desc_end_address,
-  input  logic [7:0][3:0]      desc_end_bytes,
+  input  logic [31:0]          desc_complete,
+  input  logic [31:0][6:0]     desc_end_address,
+  input  logic [31:0][3:0]     desc_end_bytes,
 
   // issue permission
   input  logic                 start_allowed,
@@ -39,7 +39,7 @@ module pps_lane_read (
 
   // ---------------------------------------------------------------- fetch
   logic [7:0]  read_pointer;
-  logic [2:0]  fetch_desc;
+  logic [4:0]  fetch_desc;
   logic [9:0]  fetch_word;
   logic        fetch_last;
   logic [3:0]  fetch_bytes;
@@ -101,7 +101,7 @@ module pps_lane_read (
       if (fetch) begin
         read_pointer <= read_pointer + 8'd1;
         if (fetch_last) begin
-          fetch_desc <= fetch_desc + 3'd1;
+          fetch_desc <= fetch_desc + 5'd1;
           fetch_word <= '0;
         end
         else begin

@@ -44,6 +44,7 @@ module pps_slice (
   logic       egress_reset;
   logic       regs_reset;
   logic       reg_reset_fast;
+  logic       reg_reset_seen;
 
   pps_top_reset u_reset (
     .clk            (clk),
@@ -57,7 +58,8 @@ module pps_slice (
     .ingress_reset  (ingress_reset),
     .egress_reset   (egress_reset),
     .regs_reset     (regs_reset),
-    .reg_reset_fast (reg_reset_fast)
+    .reg_reset_fast (reg_reset_fast),
+    .reg_reset_seen (reg_reset_seen)
   );
 
   // ---------------------------------------------------------------- root clock gate
@@ -102,7 +104,7 @@ module pps_slice (
   logic         beat_accepted;
   logic [3:0]   retired;
   logic [3:0]   lane_holds;
-  logic [5:0]   inflight_total;
+  logic [7:0]   inflight_total;
   logic         ingress_busy;
 
   pps_top_ingress u_ingress (
@@ -462,6 +464,7 @@ module pps_slice (
     .gated_clk     (gated_clk),
     .reset         (egress_reset),
     .reset_fast    (reset_fast),
+    .test_enable   (test_enable),
     .event_valid   (lane_event_valid),
     .event_ready   (lane_event_ready),
     .event_data    (lane_event_data),
@@ -507,6 +510,7 @@ module pps_slice (
     .gated_clk      (gated_clk),
     .reset          (regs_reset),
     .reset_fast     (reset_fast),
+    .port_reset     (reg_reset_seen),
     .request        (request),
     .hold_write     (hold_write),
     .hold_address   (hold_address),

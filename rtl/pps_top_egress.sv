@@ -7,6 +7,7 @@ module pps_top_egress (
   input  logic            gated_clk,
   input  logic            reset,
   input  logic            reset_fast,
+  input  logic            test_enable,
 
   input  logic [3:0]      event_valid,
   output logic [3:0]      event_ready,
@@ -27,6 +28,7 @@ module pps_top_egress (
   // ---------------------------------------------------------------- lane skid buffers
   logic [63:0] skid_data  [4][2];
   logic [1:0]  skid_count [4];
+  logic [3:0]  skid_clk;
   logic [1:0]  skid_after [4];
   logic [1:0]  skid_index [4];
   logic [3:0]  skid_push;
@@ -51,26 +53,42 @@ module pps_top_egress (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < 4; n++) begin
+  // Each lane's skid buffer has a gate of its own beside that lane's event
+  // pins. A lane shows an event for one cycle only, so its event_valid must
+  // open the gate at once. Taken through the root gate, that path crossed
+  // the die and missed setup by 85 ps after the clock tree.
+  for (genvar n = 0; n < 4; n++) begin : g_skid
+    logic [63:0] data [2];
+    logic [1:0]  count;
+
+    pps_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (event_valid[n] | (count != 2'd0) | reset),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk[n])
+    );
+
+    always_ff @(posedge skid_clk[n]) begin
       for (int i = 0; i < 2; i++) begin
         if (skid_push[n] && skid_index[n] == 2'(i)) begin
-          skid_data[n][i] <= event_data[n];
+          data[i] <= event_data[n];
         end else if (skid_pop[n] && i == 0) begin
-          skid_data[n][0] <= skid_data[n][1];
+          data[0] <= data[1];
         end
       end
     end
-  end
 
-  always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < 4; n++) begin
+    always_ff @(posedge skid_clk[n]) begin
       if (reset) begin
-        skid_count[n] <= 2'd0;
+        count <= 2'd0;
       end else if (skid_push[n] | skid_pop[n]) begin
-        skid_count[n] <= skid_after[n];
+        count <= skid_after[n];
       end
     end
+
+    assign skid_data[n][0] = data[0];
+    assign skid_data[n][1] = data[1];
+    assign skid_count[n]   = count;
   end
 
   // event_ready leaves reset at 0 and must rise with no event to open the
@@ -173,9 +191,8 @@ module pps_top_egress (
   end
 
   // ---------------------------------------------------------------- clock gate enable
-  // The skid buffers capture the lanes' event pins directly, and a lane
-  // shows an event for one cycle only, so event_valid itself opens the gate.
-  assign active = (|event_valid) | (skid_count[0] != 2'd0) | (skid_count[1] != 2'd0)
+  // An event opens the root gate one cycle after its skid buffer took it.
+  assign active = (skid_count[0] != 2'd0) | (skid_count[1] != 2'd0)
                 | (skid_count[2] != 2'd0) | (skid_count[3] != 2'd0) | (out_count != 2'd0)
                 | (|marker_passed) | event_sent | busy;
 

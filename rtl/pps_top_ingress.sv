@@ -34,14 +34,15 @@ module pps_top_ingress (
   output logic         beat_accepted,
   output logic [3:0]   retired,
   output logic [3:0]   lane_holds,
-  output logic [5:0]   inflight_total,
+  output logic [7:0]   inflight_total,
   output logic         busy,
   output logic         active
 );
 
   localparam int BEAT_BITS  = 147;
   localparam int DEPTH      = 4;
-  localparam int FLIGHT     = 8;
+  localparam int FLIGHT     = 48;
+  localparam int FLOWS      = 8;
 
   // ---------------------------------------------------------------- pin capture
   // On the free clock, so that a beat opens the root gate.
@@ -145,29 +146,88 @@ module pps_top_ingress (
   assign {head_flow_end, head_flow_new, head_bytes, head_last, head_first, head_slot, head_data} = queue[0];
   assign head_valid = queue_count != 3'd0;
 
-  // ---------------------------------------------------------------- in-flight slots
-  logic [10:0] flight_slot  [4][FLIGHT];
-  logic [7:0]  flight_valid [4];
-  logic [2:0]  flight_write [4];
-  logic [2:0]  flight_read  [4];
-  logic [3:0]  flight_count [4];
-  logic [3:0]  done_pending [4];
-  logic [3:0]  marker_pending [4];
-  logic [7:0]  flight_newest [4];
-  logic [7:0]  flight_match [4];
-  logic [3:0]  flow_count [4];
-  logic [1:0]  recency [4];
-  logic [3:0]  found;
-  logic [3:0]  retire;
-  logic [3:0]  push;
+  // ---------------------------------------------------------------- flows in flight
+  // Each lane keeps a table of the flows that have packets in flight, with
+  // a packet count each, and a FIFO that names the flow of every packet in
+  // flight in dispatch order. A retiring packet takes one from its flow's
+  // count, and the flow leaves the table when its count reaches 0.
+  logic [10:0]      flow_slot    [4][FLOWS];
+  logic [FLOWS-1:0] flow_valid   [4];
+  logic [5:0]       flow_packets [4][FLOWS];
+  logic [FLOWS-1:0] flow_match   [4];
+  logic [2:0]       packet_flow  [4][FLIGHT];
+  logic [5:0]       flight_write [4];
+  logic [5:0]       flight_read  [4];
+  logic [5:0]       flight_count [4];
+  logic [5:0]       done_pending [4];
+  logic [5:0]       marker_pending [4];
+  logic [5:0]       flow_count   [4];
+  logic [1:0]       recency      [4];
+  logic [3:0]       found;
+  logic [3:0]       retire;
+  logic [3:0]       push;
+  logic [2:0]       match_index  [4];
+  logic [2:0]       free_index   [4];
+  logic [2:0]       retire_flow  [4];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      for (int i = 0; i < FLIGHT; i++) begin
-        flight_match[n][i] = flight_valid[n][i] & (flight_slot[n][i] == head_slot);
+      match_index[n] = 3'd0;
+      free_index[n]  = 3'd0;
+      for (int f = FLOWS - 1; f >= 0; f--) begin
+        flow_match[n][f] = flow_valid[n][f] & (flow_slot[n][f] == head_slot);
+        if (flow_match[n][f]) begin
+          match_index[n] = 3'(f);
+        end
+        if (!flow_valid[n][f]) begin
+          free_index[n] = 3'(f);
+        end
       end
-      found[n]  = |flight_match[n];
-      retire[n] = (done_pending[n] != 4'd0) & (marker_pending[n] != 4'd0);
+      found[n]       = |flow_match[n];
+      retire[n]      = (done_pending[n] != 6'd0) & (marker_pending[n] != 6'd0);
+      retire_flow[n] = packet_flow[n][flight_read[n]];
+    end
+  end
+
+  // ---------------------------------------------------------------- lane done
+  // The lanes' done pins are captured on the free clock, so that they open
+  // the root gate from a register near it rather than across the die.
+  logic [3:0] done_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_seen <= 4'd0;
+    end else begin
+      done_seen <= lane_done;
+    end
+  end
+
+  // ---------------------------------------------------------------- counters
+  // The late dispatch decision only selects among counts prepared from the
+  // registers, which keeps the adders off the lookup path.
+  function automatic logic [5:0] step(logic [5:0] count, logic up, logic down);
+    logic [5:0] count_up;
+    logic [5:0] count_down;
+    count_up   = count + 6'd1;
+    count_down = count - 6'd1;
+    case ({up, down})
+      2'b10:   return count_up;
+      2'b01:   return count_down;
+      default: return count;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- lane descriptors
+  // A lane holds the descriptors of 32 packets until each is done. The top
+  // counts a packet from its dispatch to the done that it sees, which is
+  // never fewer than the lane holds, and sends no new packet to a full lane.
+  localparam int LANE_PACKETS = 32;
+
+  logic [3:0] lane_full;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lane_full[n] = (flight_count[n] - done_pending[n]) >= 6'(LANE_PACKETS);
     end
   end
 
@@ -205,7 +265,9 @@ module pps_top_ingress (
       chosen = least_lane;
     end
 
-    chosen_ok = lane_ready[chosen] & (!head_first | (flight_count[chosen] != 4'(FLIGHT)));
+    chosen_ok = lane_ready[chosen]
+              & (!head_first | ((flight_count[chosen] != 6'(FLIGHT)) & !lane_full[chosen]
+                                & ((|found) | (flow_count[chosen] != 6'(FLOWS)))));
   end
 
   assign pop = head_valid & chosen_ok & !reset;
@@ -217,49 +279,63 @@ module pps_top_ingress (
   end
 
   // ---------------------------------------------------------------- flight bookkeeping
+  logic [FLOWS-1:0] flow_add   [4];
+  logic [FLOWS-1:0] flow_take  [4];
+  logic [FLOWS-1:0] flow_leave [4];
+  logic [3:0]       flow_joins;
+  logic [3:0]       flow_leaves;
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      push[n] = pop & head_first & (chosen == 2'(n));
+      push[n]       = pop & head_first & (chosen == 2'(n));
+      flow_joins[n] = push[n] & !found[n];
+      for (int f = 0; f < FLOWS; f++) begin
+        flow_add[n][f]   = push[n] & (found[n] ? match_index[n] == 3'(f) : free_index[n] == 3'(f));
+        flow_take[n][f]  = retire[n] & (retire_flow[n] == 3'(f));
+        flow_leave[n][f] = flow_take[n][f] & !flow_add[n][f] & (flow_packets[n][f] == 6'd1);
+      end
+      flow_leaves[n] = |flow_leave[n];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int n = 0; n < 4; n++) begin
       if (push[n]) begin
-        flight_slot[n][flight_write[n]] <= head_slot;
+        packet_flow[n][flight_write[n]] <= found[n] ? match_index[n] : free_index[n];
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        if (flow_joins[n] && free_index[n] == 3'(f)) begin
+          flow_slot[n][f] <= head_slot;
+        end
       end
     end
   end
 
   // ---------------------------------------------------------------- flows and recency
-  // An entry is the newest of its slot in the lane until a later packet of
-  // the slot joins, so the valid newest entries count the lane's flows.
   // Recency ranks the lanes by their last packet start, 0 the latest, and
   // always holds the four ranks once each.
-  logic [3:0] flow_leaves;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      flow_leaves[n] = retire[n] & flight_newest[n][flight_read[n]] & !(push[n] & flight_match[n][flight_read[n]]);
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
     for (int n = 0; n < 4; n++) begin
       if (reset) begin
-        flight_newest[n] <= 8'd0;
-        flow_count[n]    <= 4'd0;
-        recency[n]       <= 2'(n);
+        flow_valid[n] <= '0;
+        flow_count[n] <= 6'd0;
+        recency[n]    <= 2'(n);
       end else begin
-        for (int i = 0; i < FLIGHT; i++) begin
-          if (push[n] && flight_write[n] == 3'(i)) begin
-            flight_newest[n][i] <= 1'b1;
-          end else if (push[n] && flight_match[n][i]) begin
-            flight_newest[n][i] <= 1'b0;
+        for (int f = 0; f < FLOWS; f++) begin
+          if (flow_joins[n] && free_index[n] == 3'(f)) begin
+            flow_valid[n][f]   <= 1'b1;
+            flow_packets[n][f] <= 6'd1;
+          end else begin
+            if (flow_leave[n][f]) begin
+              flow_valid[n][f] <= 1'b0;
+            end
+            if (flow_add[n][f] | flow_take[n][f]) begin
+              flow_packets[n][f] <= step(flow_packets[n][f], flow_add[n][f], flow_take[n][f]);
+            end
           end
         end
-        if (push[n] | flow_leaves[n]) begin
-          flow_count[n] <= flow_count[n] + {3'b000, push[n] & !found[n]} - {3'b000, flow_leaves[n]};
+        if (flow_joins[n] | flow_leaves[n]) begin
+          flow_count[n] <= step(flow_count[n], flow_joins[n], flow_leaves[n]);
         end
         if (pop && head_first && chosen == 2'(n)) begin
           recency[n] <= 2'd0;
@@ -273,34 +349,26 @@ module pps_top_ingress (
   always_ff @(posedge gated_clk) begin
     for (int n = 0; n < 4; n++) begin
       if (reset) begin
-        flight_valid[n]   <= 8'd0;
-        flight_write[n]   <= 3'd0;
-        flight_read[n]    <= 3'd0;
-        flight_count[n]   <= 4'd0;
-        done_pending[n]   <= 4'd0;
-        marker_pending[n] <= 4'd0;
+        flight_write[n]   <= 6'd0;
+        flight_read[n]    <= 6'd0;
+        flight_count[n]   <= 6'd0;
+        done_pending[n]   <= 6'd0;
+        marker_pending[n] <= 6'd0;
       end else begin
-        for (int i = 0; i < FLIGHT; i++) begin
-          if (push[n] && flight_write[n] == 3'(i)) begin
-            flight_valid[n][i] <= 1'b1;
-          end else if (retire[n] && flight_read[n] == 3'(i)) begin
-            flight_valid[n][i] <= 1'b0;
-          end
-        end
         if (push[n]) begin
-          flight_write[n] <= flight_write[n] + 3'd1;
+          flight_write[n] <= (flight_write[n] == 6'(FLIGHT - 1)) ? 6'd0 : flight_write[n] + 6'd1;
         end
         if (retire[n]) begin
-          flight_read[n] <= flight_read[n] + 3'd1;
+          flight_read[n] <= (flight_read[n] == 6'(FLIGHT - 1)) ? 6'd0 : flight_read[n] + 6'd1;
         end
         if (push[n] | retire[n]) begin
-          flight_count[n] <= flight_count[n] + {3'b000, push[n]} - {3'b000, retire[n]};
+          flight_count[n] <= step(flight_count[n], push[n], retire[n]);
         end
-        if (lane_done[n] | retire[n]) begin
-          done_pending[n] <= done_pending[n] + {3'b000, lane_done[n]} - {3'b000, retire[n]};
+        if (done_seen[n] | retire[n]) begin
+          done_pending[n] <= step(done_pending[n], done_seen[n], retire[n]);
         end
         if (marker_passed[n] | retire[n]) begin
-          marker_pending[n] <= marker_pending[n] + {3'b000, marker_passed[n]} - {3'b000, retire[n]};
+          marker_pending[n] <= step(marker_pending[n], marker_passed[n], retire[n]);
         end
       end
     end
@@ -334,14 +402,14 @@ module pps_top_ingress (
     if (reset) begin
       retired        <= 4'd0;
       lane_holds     <= 4'd0;
-      inflight_total <= 6'd0;
+      inflight_total <= 8'd0;
       busy           <= 1'b0;
     end else begin
       retired        <= retire;
       for (int n = 0; n < 4; n++) begin
-        lane_holds[n] <= flight_count[n] != 4'd0;
+        lane_holds[n] <= flight_count[n] != 6'd0;
       end
-      inflight_total <= 6'(flight_count[0]) + 6'(flight_count[1]) + 6'(flight_count[2]) + 6'(flight_count[3]);
+      inflight_total <= 8'(flight_count[0]) + 8'(flight_count[1]) + 8'(flight_count[2]) + 8'(flight_count[3]);
       busy           <= beat_valid | head_valid | packet_open | (|dispatch_valid);
     end
   end
@@ -356,11 +424,11 @@ module pps_top_ingress (
   always_comb begin
     in_flight = 1'b0;
     for (int n = 0; n < 4; n++) begin
-      in_flight = in_flight | (flight_count[n] != 4'd0);
+      in_flight = in_flight | (flight_count[n] != 6'd0);
     end
   end
 
   assign active = beat_valid | head_valid | packet_open | (|dispatch_valid) | in_flight
-                | (|lane_done) | (|retired) | busy;
+                | (|done_seen) | (|retired) | busy;
 
 endmodule

@@ -7,6 +7,7 @@ module pps_top_regs (
   input  logic        gated_clk,
   input  logic        reset,
   input  logic        reset_fast,
+  input  logic        port_reset,
 
   input  logic        request,
   input  logic        hold_write,
@@ -27,7 +28,7 @@ module pps_top_regs (
   input  logic [3:0]  retired,
   input  logic        event_sent,
   input  logic [3:0]  lane_holds,
-  input  logic [5:0]  inflight_total,
+  input  logic [7:0]  inflight_total,
   input  logic        ingress_busy,
   input  logic        egress_busy,
   input  logic [3:0]  lane_idle,
@@ -48,9 +49,13 @@ module pps_top_regs (
   assign hold = reset | reset_fast;
 
   // ---------------------------------------------------------------- request crossing
-  // The synchronizer runs on the free clock, so that a request opens the
-  // root gate.
+  // The synchronizers run on the free clock, so that a request opens the
+  // root gate. The request level is undefined until the port's own reset has
+  // acted, so no access starts while that reset is seen, and the gate stays
+  // open to clear acknowledge, which has no reset, from the low request.
   logic        request_sync;
+  logic        settled;
+  logic        port_reset_sync;
   logic        start;
   state_t      state;
   logic        aborted;
@@ -64,7 +69,13 @@ module pps_top_regs (
     .q   (request_sync)
   );
 
-  assign start = (state == IDLE) & request_sync & !acknowledge & !hold;
+  pps_sync u_sync_port_reset (
+    .clk (clk),
+    .d   (port_reset),
+    .q   (port_reset_sync)
+  );
+
+  assign start = (state == IDLE) & request_sync & !acknowledge & !hold & !port_reset_sync & settled;
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
@@ -88,6 +99,17 @@ module pps_top_regs (
   always_ff @(posedge clk) begin
     lane_idle_q <= lane_idle;
     ctx_idle_q  <= ctx_idle;
+  end
+
+  // The partitions' idle pins stay low for a few cycles after a core reset
+  // releases, and busy would then refuse a table write that waited through
+  // the reset. No access starts until every partition has been seen idle.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      settled <= 1'b0;
+    end else if ((&lane_idle_q) & ctx_idle_q) begin
+      settled <= 1'b1;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -146,7 +168,7 @@ module pps_top_regs (
     case (access_address)
       REG_ID:      register_value = ID_BASE;
       REG_CONTROL: register_value = {30'd0, unexpected_en, enable};
-      REG_STATUS:  register_value = {18'd0, inflight_total, lane_holds, 3'd0, busy};
+      REG_STATUS:  register_value = {16'd0, inflight_total, lane_holds, 3'd0, busy};
       REG_PACKETS: register_value = packets;
       REG_EVENTS:  register_value = events;
       REG_BEATS:   register_value = beats;
@@ -266,7 +288,7 @@ module pps_top_regs (
   end
 
   // ---------------------------------------------------------------- clock gate enable
-  assign active = request_sync | acknowledge | (state != IDLE) | cfg_valid | busy
+  assign active = request_sync | port_reset_sync | acknowledge | (state != IDLE) | cfg_valid | busy
                 | !(&lane_idle_q) | !ctx_idle_q;
 
 endmodule

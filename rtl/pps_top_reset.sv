@@ -16,7 +16,8 @@ module pps_top_reset (
   output logic       egress_reset,
   output logic       regs_reset,
 
-  output logic       reg_reset_fast
+  output logic       reg_reset_fast,
+  output logic       reg_reset_seen
 );
 
   // The copies are held for five cycles after the root releases. A lane output
@@ -83,5 +84,9 @@ module pps_top_reset (
   end
 
   assign reg_reset_fast = !reg_reset_n_src | reg_reset;
+
+  // The core samples the synchronizer's own flop, so that its crossing has
+  // exactly one source register.
+  assign reg_reset_seen = !reg_sync_n;
 
 endmodule
