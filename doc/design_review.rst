@@ -77,7 +77,7 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - The lane keeps a copy of every context saved and not yet
        acknowledged, and starts a packet with a matching slot from the copy
        without a load (see R12 for copies after the acknowledge).
-     - ``+test=swap_36``, ``+test=short_packets``
+     - ``+test=save_overtake``, ``+test=swap``
    * - R7
      - A core reset while lane 2 is full clears the valid bits on the first
        reset copy and closes the root gate, so flops on a later copy, among
@@ -129,7 +129,7 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - high
      - A copy is forwarded only until its save is acknowledged. After that
        the acknowledged context is in the store, and the packet loads it.
-     - ``+test=lane_move``, ``+test=random``
+     - ``+test=stale_copy``, ``+test=lane_move``, ``+test=random``
    * - R13
      - Both sides of the lane's event port drive and capture in registers,
        so the lane sees ``event_ready`` one cycle late. Sending only while
@@ -183,6 +183,48 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
        gated, and the same estimate gave 0.49 mW idle against a busy sample
        of 4.37 mW, 11.3%.
      - ``make targets``, ``make idle-power``
+
+   * - R17
+     - Four flows send 64-byte packets, one flow a lane. In each lane 8
+       packets report 16 tokens each and the next 24 none, which keeps to
+       the event limits. The egress gives each lane one event in four
+       cycles, so packet k retires near cycle 64k, and an 8-entry in-flight
+       FIFO holds the input from packet 10 on, at about 10 bytes a cycle.
+     - high
+     - Each lane's in-flight FIFO is 48 entries deep, with a table of up to
+       8 flows in flight. The 8-entry FIFO had also kept the lane's
+       descriptor FIFO from overflowing, since the lane's own ``in_ready``
+       counts buffer words only, and without a bound the random runs lost
+       event order. The descriptor FIFO is now 32 entries deep, one for each
+       64 bytes of buffer, because the workload with bursts also stalled on
+       short packets waiting behind a long one, and the top sends no packet
+       to a lane with 32 packets not yet done. The workload then measured
+       16.000 bytes a cycle with the bursts inside its window.
+     - ``+test=event_burst``, ``+test=workload``, ``+test=random``
+
+   * - R18
+     - The plan lets a core reset repeat a register access whose request is
+       still high, since a repeated write has the same effect. A write of
+       CONTROL.enable answered before a core reset would then enable the
+       slice again after it, and a table write refused while enabled would
+       be carried out once the reset has cleared enable.
+     - high
+     - The acknowledge level has no reset and falls only when the request
+       is seen low, so an answered access is never started again. No access
+       starts while the register port's own reset is seen in the core,
+       because the request level is undefined until it has acted.
+     - ``+test=answered_reset``, ``make xcheck-final``
+
+   * - R19
+     - The plan does not say what clearing enable does to a packet that has
+       started. If ``pl_ready`` fell at once, the rest of the packet could
+       never enter, the packet would never retire, busy would stay set and
+       every table write would be refused.
+     - medium
+     - Enable is looked at only at the start of a packet. A packet whose
+       first beat was accepted is accepted through ``pl_last``, and then
+       ``pl_ready`` stays low until the slice is enabled.
+     - ``+test=disable_mid_packet``
 
 
 2. Cases without a fault

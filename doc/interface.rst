@@ -271,7 +271,7 @@ Address            Name           Access     Contents
 ================== ============== ========== ==========================================================
 0x000              ID             RO         0x5053_0001 (base), 0x5053_0002 (class-run revision)
 0x001              CONTROL        RW         bit 0 enable, bit 1 unexpected_en, reset value 0
-0x002              STATUS         RO         bit 0 busy, bits 7:4 lanes holding a packet, bits 13:8 packets in flight
+0x002              STATUS         RO         bit 0 busy, bits 7:4 lanes holding a packet, bits 15:8 packets in flight
 0x003              PACKETS        RO         packets retired since core reset
 0x004              EVENTS         RO         events sent on ``rs_data`` since core reset
 0x005              BEATS          RO         payload beats accepted since core reset
@@ -300,7 +300,7 @@ CONTROL bit 0         enable, 1 lets packets start on the payload port
 CONTROL bit 1         unexpected_en, 1 makes an event for every unexpected token
 STATUS bit 0          busy, a packet is in flight, a lane is not idle or the context partition is not idle
 STATUS bit 4+N        lane N holds a packet that has not retired
-STATUS bits 13:8      packets accepted and not yet retired, 0 to 32
+STATUS bits 15:8      packets accepted and not yet retired, 0 to 128
 ===================== ========================================================================
 
 Accesses follow these rules.
@@ -510,6 +510,11 @@ access. A host that keeps ``rg_req`` high across the reset therefore sees its
 access carried out again, without a second effect. An access that starts in
 the first ``reg_clk`` cycle after ``reg_rst_n`` rises is carried out once the
 front end has released.
+
+At power-up both resets must be asserted, and ``reg_rst_n`` must be low for at
+least three rising edges of ``reg_clk`` before ``rst_n`` is released. The core
+starts no access while it sees the register-port reset, because the front
+end's request level is undefined until that reset has acted.
 
 7.6 Flow end and flow new on one slot
 -------------------------------------

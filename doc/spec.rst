@@ -162,6 +162,12 @@ there or is dropped, without a second effect. The core and its traffic,
 CONTROL, the tables and the counters are not affected. The outcome for the
 host is given in the Hailstone-PPS Interface, Section 7.5.
 
+The core also samples the register port's synchronized reset through a
+two-flop synchronizer on ``clk`` and starts no access while it sees it. The
+front end's request level is undefined until that reset has acted, so at
+power-up ``reg_rst_n`` must be low for at least three rising edges of
+``reg_clk`` before ``rst_n`` is released.
+
 4.3 Transfers during reset
 --------------------------
 
@@ -192,7 +198,7 @@ Stage      Work
 ========== ======================================================================================
 Buffer     Beats are written 128 bits wide into two two-port SRAMs of 64 bits each, at most one
            a cycle, 128 beats (2,048 bytes) in all. A descriptor FIFO holds slot, flags and
-           length of up to 8 packets.
+           length of up to 32 packets, one for each 64 bytes of buffer.
 Read       One 128-bit word is read every 4 cycles and issued as four 32-bit scan beats. The
            last beat of a packet carries 1 to 4 valid bytes.
 Window     7 history bytes and the 4 new bytes, with a byte-valid mask at packet ends.
@@ -295,18 +301,27 @@ make 0.5 accesses a cycle, spread over eight banks.
 7.1 Ingress and dispatch
 ------------------------
 
-The ingress registers the payload at the pins and looks up the packet's slot
-in four in-flight FIFOs, one for each lane and 8 entries deep. They hold the
-slots of the packets that have not yet retired. The lookup also sees the
-packet dispatched in the cycle before. A packet whose slot is found goes to
-that lane. Any other packet starts a flow on a lane. It goes to the lane
-with the fewest flows in flight (distinct slots among the lane's in-flight
-packets). Among those lanes it takes the one whose last packet started
+The ingress registers the payload at the pins and keeps, for each lane, a
+table of the flows that have packets in flight and a FIFO of the packets in
+flight. The table holds up to 8 flows, each with its slot and its count of
+packets in flight. The FIFO is 48 entries deep and names the flow of each
+packet in dispatch order, so that a retiring packet takes one from its
+flow's count. A flow leaves the table when its count reaches 0.
+
+A packet's slot is looked up in the four tables, which also show the packet
+dispatched in the cycle before. A packet whose slot is found goes to that
+lane. Any other packet starts a flow on a lane. It goes to the lane with the
+fewest flows in flight, and among those to the one whose last packet started
 longest ago. The four lanes are ranked by that order. After reset lane 3
-counts as the one that started a packet longest ago and lane 0 as the latest,
-so the first four flows go to lanes 3, 2, 1 and 0. The input stalls while the chosen
-lane has ``in_ready`` low or 8 packets in flight. A lane's feed is registered
-once more in the channel nearest that lane.
+counts as the one that started a packet longest ago and lane 0 as the
+latest, so the first four flows go to lanes 3, 2, 1 and 0.
+
+The input stalls while the chosen lane has ``in_ready`` low, has 48 packets
+in flight, or has 32 packets that it has not yet reported done, and a new
+flow stalls while its lane has 8 flows in flight. The bound of 32 packets
+not yet done keeps the lane's descriptor FIFO from overflowing, because the
+lane's own ``in_ready`` counts buffer words only. A lane's feed is
+registered once more in the channel nearest that lane.
 
 7.2 Egress and retire
 ---------------------
@@ -580,6 +595,8 @@ following hold.
 * Packets are 64 to 2,048 bytes in whole beats.
 * Reported tokens average at most one per 16 bytes, with bursts within 128
   events a lane.
+* During an event burst, a lane's packets in flight come from at most 8
+  flows.
 
 The four lanes scan 4 bytes a cycle each, which matches one 16-byte beat a
 cycle when no lane is offered more than its share. A packet of at most 2,048
@@ -590,10 +607,16 @@ context load. At 16 bytes a cycle, one event per 16 bytes is one event a
 cycle, which is what the egress sends, and a burst of 128 events fits a lane's
 event SRAM. The markers are removed without a result cycle (Section 7.2).
 
-A packet stays in flight for its scan, SCAN_LATENCY cycles, a save of about 6
-cycles and the event path to the egress, about 40 cycles for a 64-byte packet
-(an estimate). A lane receives such a packet every 16 cycles, so about 3 of
-its 8 in-flight entries are in use.
+A packet stays in flight until the egress has sent its last event. During an
+event burst the egress gives each lane one event in four cycles, so a lane's
+128 events leave in 512 cycles, in which the lane receives 32 packets of 64
+bytes. A packet is done, and leaves the lane's descriptor FIFO, once its
+save is acknowledged after its scan. Short packets that arrive while a lane
+still scans a long one wait in its buffer, up to 32 packets of 64 bytes
+behind 2,048 bytes. The descriptor FIFO is therefore 32 entries deep, and
+the in-flight FIFO 48, which covers both at once with room for the pipeline.
+The flow tables hold 8 flows, so a burst keeps the full rate while a lane's
+packets in flight come from at most 8 flows.
 
 12.2 Rates outside the condition
 --------------------------------

@@ -88,6 +88,11 @@ scheme = "synchroniser"
 from   = ["u_regport.*"]
 reason = "register-port request and acknowledge levels"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_sync_reg.*"]
+reason = "register-port reset level, which holds off core accesses until the port's request is defined"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
