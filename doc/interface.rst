@@ -162,9 +162,9 @@ The lane accepts every beat that arrives with ``in_valid`` = 1. No beat is
 refused at the lane pins. ``in_ready`` = 1 means that the lane has room for at
 least 8 more beats beyond those it has received. The buffer holds 128 beats
 (2,048 bytes), and ``in_ready`` falls when fewer than 12 words are free. The
-top stops sending within 4 cycles of ``in_ready`` falling. The top sends at
-most 8 packets to a lane that have not yet retired, so the lane's descriptor
-FIFO of 8 entries never overflows.
+top stops sending within 4 cycles of ``in_ready`` falling. The top sends no
+packet to a lane that holds 32 packets without ``done_valid``, so the lane's
+descriptor FIFO of 32 entries never overflows.
 
 2.2 Packet completion
 ---------------------
