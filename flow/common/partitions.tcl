@@ -8,7 +8,7 @@
 # lanes and the gap between them. Lane width plus gap is a whole number of
 # M5 tracks, so that ctx_ pins line up on both sides of the channel.
 set lane_width     126.144
-set lane_height     95.85
+set lane_height    103.68
 set lane_gap        12.0
 set ctx_width      [expr {2 * $lane_width + $lane_gap}]
 set ctx_height     127.17
