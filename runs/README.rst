@@ -141,6 +141,36 @@ short record in this folder.
      - 0
      - 3,960 um2
      - ``partition_route.rst``
+   * - T1 to T4
+     - slice
+     - global route to ECO
+     - -83.0 to +9.7 ps
+     - see record
+     - +10.1 to +10.4 ps
+     - 0 to 2% of die
+     - 0
+     - see record
+     - ``review_runs.rst``
+   * - L5
+     - lane
+     - ECO
+     - +29.4 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 4,472 um2 (placed)
+     - ``review_runs.rst``
+   * - R7
+     - slice
+     - ECO
+     - +3.9 ps
+     - 0
+     - +10.0 ps
+     - 1 edge
+     - 0
+     - 2,616 um2 (placed)
+     - ``review_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts) and ``ci_checks.rst`` (the placement gate).
