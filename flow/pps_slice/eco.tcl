@@ -53,6 +53,46 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# ---------------------------------------------------------------- port buffers
+# Repair after placement can take out the buffer between an input port and
+# its logic (rg_req in run R7). Such a port gets a buffer back beside its
+# pin, ahead of the hold repair.
+set port_buffer BUFx3_ASAP7_75t_SL
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port
+  puts $report "port     [$bterm getName] buffered"
+}
+
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty PNR_HOLD_REPAIR_ARGS]
