@@ -84,9 +84,30 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each sampled by its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_regport.hold_write", "u_regport.hold_address", "u_regport.hold_wdata"]
+reason = "access held in the front end while its request level is high; the core takes it only on the synchronized request"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_regport.*"]
-reason = "register-port request and acknowledge levels"
+from   = ["u_regport.request"]
+reason = "register-port request level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge"]
+reason = "register-port acknowledge level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.result_data", "u_regs.result_error"]
+reason = "result held in the core while its acknowledge level is high; the front end takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.event_data"]
+to     = ["u_egress.g_skid*"]
+reason = "reserved event bits 0 to 23, tied constant in the lane (listed as constant outputs in its configuration), so the lane's timing view gives them no clock"
 
 [[crossing]]
 scheme = "synchroniser"
