@@ -60,7 +60,7 @@ package pps_ref_pkg;
   // Bits of a register that the map defines; the rest are not compared
   function automatic logic [31:0] defined_bits(logic [11:0] address);
     if (address == REG_STATUS) begin
-      return 32'h0000_3ff1;
+      return 32'h0000_fff1;
     end
     if (address >= REG_TOKEN_BASE && address < REG_FOLLOW_BASE && address[1:0] == 2'd2) begin
       return 32'h0000_000f;

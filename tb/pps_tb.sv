@@ -1306,7 +1306,12 @@ module pps_tb;
     int          slots [$];
     pps_ref_packet long_packet;
     pps_ref_packet next_packet;
+    pps_ref_packet held_packet;
+    logic [63:0] held_events [$];
     int          waited;
+    int          in_flight;
+    logic [31:0] retired_before;
+    logic [31:0] retired_after;
 
     cycle_limit = 400000;
 
@@ -1399,8 +1404,8 @@ module pps_tb;
     wait_cycles(200);
     set_control(1'b0, 1'b1);
     register_read(REG_STATUS, value);
-    if (value[0] !== 1'b1 || value[7:4] == 4'h0 || value[13:8] == 6'd0 || value[13:8] > 6'd32) begin
-      fail($sformatf("STATUS %08h with events held back: busy, a lane and 1..32 packets expected", value));
+    if (value[0] !== 1'b1 || value[7:4] == 4'h0 || value[15:8] == 8'd0 || value[15:8] > 8'd128) begin
+      fail($sformatf("STATUS %08h with events held back: busy, a lane and 1..128 packets expected", value));
     end
     repeat (8) begin
       address = list[random.range(0, list.size() - 1)];
@@ -1417,6 +1422,54 @@ module pps_tb;
       tables.write(address, data);
       register_check(address, tables.read(address), "table after a write when drained");
     end
+
+    // 128 packets in flight, the most that STATUS bits 15:8 are given to
+    // show. Sixteen flows take four to a lane. Each flow opens with at
+    // least four events, more than the egress's two-entry queue takes, so
+    // every lane's markers wait behind a held event.
+    set_control(1'b1, 1'b1);
+    rs_hold_low = 1'b1;
+    slots.delete();
+    for (int f = 0; f < 16; f++) begin
+      slots.push_back(64 * f + 32 + f % 8);
+    end
+    for (int round = 0; round < 8; round++) begin
+      foreach (slots[f]) begin
+        held_packet = make_packet(slots[f], round == 0, 1'b0);
+        if (round == 0) begin
+          held_events.delete();
+          for (int attempt = 0; attempt < 50 && held_events.size() < 4; attempt++) begin
+            fill_tokens(held_packet, 48);
+            void'(events_from(null, held_packet, held_events));
+          end
+          if (held_events.size() < 4) begin
+            fail("bench: no opening packet with four events for these tables");
+          end
+        end else begin
+          fill_sparse(held_packet, random.range(16, 48), 0);
+        end
+        send(held_packet);
+      end
+    end
+    wait_sent();
+    wait_cycles(400);
+    register_read(REG_PACKETS, retired_before);
+    register_read(REG_STATUS, value);
+    register_read(REG_PACKETS, retired_after);
+    in_flight = int'(packets_since_reset) - int'(retired_after);
+    note($sformatf("STATUS %08h with %0d packets in flight and events held back", value, in_flight));
+    if (retired_before !== retired_after) begin
+      fail($sformatf("bench: PACKETS went from %0d to %0d around the STATUS read with events held back",
+                     retired_before, retired_after));
+    end else if (value[0] !== 1'b1 || value[7:4] !== 4'hf || value[15:8] !== 8'(in_flight)) begin
+      fail($sformatf("STATUS %08h with %0d packets in flight on all four lanes, expected %08h",
+                     value, in_flight, {16'h0, 8'(in_flight), 8'hf1}));
+    end
+    if (in_flight != 128) begin
+      fail($sformatf("bench: %0d packets in flight with events held back, not 128, so bit 15 of STATUS went unchecked",
+                     in_flight));
+    end
+    drain("registers in flight");
 
     // Enable is looked at only at packet starts
     set_control(1'b0, 1'b0);
