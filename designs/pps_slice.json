@@ -78,7 +78,7 @@
       "+test=flow_reuse",
       "+test=lane_move",
       "+test=swap",
-      "+test=five_flows,long_packets",
+      "+test=power_up,five_flows,long_packets",
       "+test=dense",
       "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet"
     ]

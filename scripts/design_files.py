@@ -24,7 +24,8 @@ context_model = ["rtl/models/fakeram_256x128.sv"]
 
 # ---------------------------------------------------------------- bench runs
 # Sign-off takes at most twelve runs, so one entry may name several runs,
-# which the bench takes in turn with a core reset between them.
+# which the bench takes in turn with a core reset between them. power_up
+# makes the power-up itself only as the first run of its entry.
 runs = [
     "+test=workload",
     "+test=random +seed=1",
@@ -35,7 +36,7 @@ runs = [
     "+test=flow_reuse",
     "+test=lane_move",
     "+test=swap",
-    "+test=five_flows,long_packets",
+    "+test=power_up,five_flows,long_packets",
     "+test=dense",
     "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet",
 ]

@@ -1611,6 +1611,265 @@ module pps_tb;
     end
   endtask
 
+  // --------------------------------------------------------------- power-up with a held access
+
+  localparam int POWER_HOLD_CYCLES = 40;
+
+  bit power_watch       = 1'b0;
+  bit power_armed       = 1'b0;
+  bit power_holding     = 1'b0;
+  int power_ack_rises   = 0;
+  int power_ack_levels  = 0;
+  int power_ack_dropped = 0;
+  int power_ready       = 0;
+
+  // rg_ack as the host sees it, and pl_ready while the port's reset holds
+  // the write back. Rises count only once that reset has acted, since
+  // rg_ack is undefined before.
+  task automatic power_up_watch();
+    bit previous = 1'b0;
+
+    fork
+      while (power_watch) begin
+        @(negedge reg_clk);
+        if (power_armed && rg_ack === 1'b1 && !previous) begin
+          power_ack_rises++;
+        end
+        if (power_holding && rg_ack !== 1'b0) begin
+          power_ack_levels++;
+        end
+        previous = rg_ack === 1'b1;
+      end
+      while (power_watch) begin
+        @(negedge clk);
+        if (power_holding && pl_ready !== 1'b0) begin
+          power_ready++;
+        end
+      end
+    join
+  endtask
+
+  // Both resets low and a write of CONTROL.enable on the port from time 0.
+  // rst_n is released once reg_rst_n has been low for four reg_clk edges,
+  // and reg_rst_n stays low for POWER_HOLD_CYCLES more reg_clk cycles. A
+  // run that is not first in its list asserts both resets again.
+  task automatic power_up_held_write();
+    int waited;
+
+    if (rst_n || reg_rst_n) begin
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      core_reset_assert();
+    end
+    rg_we      = 1'b1;
+    rg_addr    = REG_CONTROL;
+    rg_wdata   = 32'h1;
+    rg_req     = 1'b1;
+    host_phase = HOST_REQUEST;
+
+    power_ack_rises   = 0;
+    power_ack_levels  = 0;
+    power_ack_dropped = 0;
+    power_ready       = 0;
+    power_armed       = 1'b0;
+    power_watch       = 1'b1;
+    fork
+      power_up_watch();
+      begin
+        repeat (4) @(negedge reg_clk);
+        while (!core_reset_active) @(negedge clk);
+        wait_cycles(8);
+        core_reset_release();
+
+        // The watcher counts pl_ready in place of the check after a reset,
+        // which would stop the run at its error limit
+        quiet_payload = 1'b0;
+        power_armed   = 1'b1;
+        power_holding = 1'b1;
+        repeat (POWER_HOLD_CYCLES) @(negedge reg_clk);
+
+        // The front end releases at the third edge that samples reg_rst_n high
+        reg_rst_n = 1'b1;
+        reg_quiet = 1'b0;
+        repeat (3) @(negedge reg_clk);
+        power_holding = 1'b0;
+
+        waited = 0;
+        while (rg_ack !== 1'b1 && waited < REGISTER_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (rg_ack !== 1'b1) begin
+          miss($sformatf("power-up: no rg_ack for the held write of CONTROL.enable %0d reg_clk cycles after reg_rst_n rose",
+                         waited + 3));
+        end else begin
+          note($sformatf("held write answered %0d reg_clk cycles after reg_rst_n rose", waited + 3));
+          if (rg_err !== 1'b0 || rg_rdata !== 32'h0) begin
+            miss($sformatf("power-up: the held write of CONTROL.enable was answered with rg_err %b rg_rdata %08h",
+                           rg_err, rg_rdata));
+          end
+        end
+        wait_cycles(2);
+        if (pl_ready !== 1'b1) begin
+          miss($sformatf("power-up: pl_ready %b once the held write of CONTROL.enable was answered", pl_ready));
+        end
+
+        // rg_req stays high for a while after the answer, so that a repeat shows
+        repeat (20) begin
+          @(negedge reg_clk);
+          if (rg_ack !== 1'b1) begin
+            power_ack_dropped++;
+          end
+        end
+        rg_req     = 1'b0;
+        host_phase = HOST_RELEASE;
+        drive_idle_register();
+        waited = 0;
+        while (rg_ack !== 1'b0 && waited < REGISTER_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        host_phase = HOST_IDLE;
+        accesses++;
+        repeat (POWER_HOLD_CYCLES) @(negedge reg_clk);
+        power_watch = 1'b0;
+      end
+    join
+
+    if (core_resets_seen == 0) begin
+      fail("power-up reset was never seen to act");
+    end
+    if (power_ready > 0) begin
+      miss($sformatf("power-up: pl_ready high on %0d clk cycles after rst_n rose and before the register port's reset released, so the held write took effect early",
+                     power_ready));
+    end
+    if (power_ack_levels > 0) begin
+      miss($sformatf("power-up: rg_ack high at %0d reg_clk cycles while the register port's reset was held", power_ack_levels));
+    end
+    if (power_ack_dropped > 0) begin
+      miss($sformatf("power-up: rg_ack low at %0d of 20 reg_clk cycles after the answer with rg_req still high", power_ack_dropped));
+    end
+    if (power_ack_rises != 1) begin
+      miss($sformatf("power-up: rg_ack rose %0d times for the one write held through the reset", power_ack_rises));
+    end
+    register_check(REG_CONTROL, 32'h1, "power-up: CONTROL after the held write");
+    control_value = 2'b01;
+  endtask
+
+  // A core reset while lane 2 is full must leave its in_ready working.
+  // After a reset the first new flow takes lane 3 and the second lane 2. A
+  // flow on lane 2 fills it with events held back, the held event on
+  // rs_data names its lane, and after the reset a 2,048-byte packet is
+  // steered to lane 2 again.
+  task automatic full_lane_reset();
+    pps_ref_packet filler;
+    pps_ref_packet packet;
+    pps_ref_packet batch [$];
+    logic [63:0]   events [$];
+    int            lanes [$];
+    int            waited;
+    int            low_run;
+
+    core_reset_assert();
+    while (!core_reset_active) @(negedge clk);
+    wait_cycles(4);
+    core_reset_release();
+    set_control(1'b1, 1'b1);
+    lane_order = '{3, 2, 1, 0};
+
+    rs_hold_low = 1'b1;
+    filler = make_packet(1900, 1'b1, 1'b1);
+    fill_sparse(filler, 64, 0);
+    void'(events_from(null, filler, events));
+    if (events.size() != 0) begin
+      fail("bench: the lane 3 filler of the full-lane case gives events");
+    end
+    send(filler);
+    for (int k = 0; k < 6; k++) begin
+      packet = make_packet(1901, k == 0, 1'b0);
+      fill_tokens(packet, 1024);
+      send(packet);
+    end
+
+    waited  = 0;
+    low_run = 0;
+    while (low_run < 64 && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+      low_run = (pl_ready === 1'b0 && sending != null) ? low_run + 1 : 0;
+    end
+    if (low_run < 64) begin
+      fail("bench: full-lane case: the input never stalled with results held back");
+    end
+    note($sformatf("full-lane case: input stalled after %0d beats, held event %016h", beats_since_reset, rs_data));
+    if (rs_valid !== 1'b1 || rs_data[EV_LANE_LSB +: 2] !== 2'd2) begin
+      fail($sformatf("full-lane case: held event %016h (rs_valid %b) is not from lane 2, where the dispatch rule puts the second new flow",
+                     rs_data, rs_valid));
+    end
+
+    core_reset_assert();
+    rs_hold_low = 1'b0;
+    while (!core_reset_active) @(negedge clk);
+    wait_cycles(8);
+    core_reset_release();
+    set_control(1'b1, 1'b1);
+    lane_order = '{3, 2, 1, 0};
+
+    batch.push_back(make_filler(256));
+    batch.push_back(make_filler(2048));
+    predict_lanes(batch, lanes);
+    foreach (batch[k]) begin
+      send(batch[k]);
+    end
+    waited = 0;
+    while (!packet_last_cycle.exists(batch[1].id) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!packet_last_cycle.exists(batch[1].id)) begin
+      miss($sformatf("full-lane case: after a core reset with lane 2 full, the next packet to lane 2 was not taken in 4000 cycles (pl_ready %b, %0d of its beats taken)",
+                     pl_ready, sending == batch[1] ? send_beat : 0));
+      return;
+    end
+    drain("power-up full-lane reset");
+    foreach (batch[k]) begin
+      if (!board.packet_lane.exists(batch[k].id) || board.packet_lane[batch[k].id] != lanes[k]) begin
+        miss($sformatf("full-lane case: packet %0d after the reset ran on %s, the dispatch rule gives lane %0d", k,
+                       lane_text(board.packet_lane.exists(batch[k].id) ? board.packet_lane[batch[k].id] : -1),
+                       lanes[k]));
+      end
+    end
+  endtask
+
+  task automatic test_power_up();
+    int slots [$];
+
+    cycle_limit = 300000;
+    power_up_held_write();
+
+    // Tables and traffic on every lane
+    set_control(1'b0, 1'b1);
+    alphabet_tables(6, 10);
+    write_tables();
+    check_some_tables(8, "power-up tables");
+    set_control(1'b1, 1'b1);
+    contention_slots(slots, 8);
+    for (int lane = 0; lane < 4; lane++) begin
+      board.lane_events[lane] = 0;
+    end
+    repeat (80) begin
+      random_packet(slots, 6, 20);
+    end
+    drain("power-up traffic");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (board.lane_events[lane] == 0) begin
+        fail($sformatf("bench: no event from lane %0d after power-up, so the lane went unchecked", lane));
+      end
+    end
+
+    full_lane_reset();
+  endtask
+
   // --------------------------------------------------------------- register-port reset
 
   task automatic interrupted_access(bit write, logic [11:0] address, logic [31:0] data, int delay);
@@ -3557,6 +3816,7 @@ module pps_tb;
       "random":             test_random();
       "registers":          test_registers();
       "core_reset":         test_core_reset();
+      "power_up":           test_power_up();
       "reg_reset":          test_reg_reset();
       "flow_reuse":         test_flow_reuse();
       "lane_move":          test_lane_move();
@@ -3590,7 +3850,12 @@ module pps_tb;
       end
     end
 
-    power_up();
+    // A power_up run that comes first makes the power-up itself
+    if (run_tests[0] == "power_up") begin
+      fresh_state();
+    end else begin
+      power_up();
+    end
     foreach (run_tests[k]) begin
       if (k > 0) begin
         restart();
