@@ -80,7 +80,7 @@
       "+test=swap",
       "+test=power_up,five_flows,long_packets",
       "+test=dense",
-      "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet"
+      "+test=stale_copy,save_overtake,event_burst,event_burst_flows,answered_reset,disable_mid_packet"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,7 +38,7 @@ runs = [
     "+test=swap",
     "+test=power_up,five_flows,long_packets",
     "+test=dense",
-    "+test=stale_copy,save_overtake,event_burst,answered_reset,disable_mid_packet",
+    "+test=stale_copy,save_overtake,event_burst,event_burst_flows,answered_reset,disable_mid_packet",
 ]
 
 core_clock = {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}

@@ -3208,6 +3208,137 @@ module pps_tb;
     end
   endtask
 
+  // The bursts of event_burst offered by more flows than a lane's table
+  // holds, 16 to each lane's share by default (+burst_flows). That is
+  // outside the throughput condition, so the rate is measured and printed
+  // but not required. Flow f belongs to share f % 4, and in every round each
+  // share gets 8 packets of 16 reported tokens and then 24 silent ones. The
+  // flow table case follows.
+  task automatic test_event_burst_flows();
+    int            rounds = 3;
+    int            flows  = 64;
+    int            per_share;
+    int            flow;
+    int            waited = 0;
+    int            slots [$];
+    bit            opened [int];
+    longint        first_beat;
+    longint        beats;
+    longint        cycles;
+    real           rate;
+    pps_ref_packet packet;
+
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("burst_flows=%d", flows));
+    per_share   = flows / 4;
+    cycle_limit = 100000 + 10000 * rounds;
+    burst_tables();
+    write_tables();
+    set_control(1'b1, 1'b1);
+    while (pl_ready !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    for (int f = 0; f < 4 * per_share; f++) begin
+      slots.push_back(8 * f + f % 8);
+    end
+
+    first_beat        = beats_total;
+    first_offer_cycle = -1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < ROUND_PACKETS; k++) begin
+        for (int share = 0; share < 4; share++) begin
+          flow   = 4 * (k % per_share) + share;
+          packet = make_packet(slots[flow], !opened.exists(flow), 1'b0);
+          opened[flow] = 1'b1;
+          fill_burst(packet, k < BURST_PACKETS);
+          send(packet);
+          if (packet.events != (k < BURST_PACKETS ? 16 : 0)) begin
+            fail($sformatf("bench: burst packet %0d of round %0d gives %0d events", k, round, packet.events));
+          end
+        end
+      end
+    end
+    wait_sent();
+
+    beats  = beats_total - first_beat;
+    cycles = last_accept_cycle - first_offer_cycle + 1;
+    rate   = 16.0 * real'(beats) / real'(cycles);
+    note($sformatf("%0d flows, %0d rounds, %0d beats in %0d cycles", 4 * per_share, rounds, beats, cycles));
+    figure("event_burst_flows_bytes_per_cycle", rate);
+    drain("event burst flows");
+    note($sformatf("flow lane moves %0d, lane events %0d %0d %0d %0d", board.lane_moves, board.lane_events[0],
+                   board.lane_events[1], board.lane_events[2], board.lane_events[3]));
+
+    flow_table_limit();
+  endtask
+
+  // Flows that wait for room in a lane's flow table. 48 flows of one-beat
+  // packets are sent with results held back. A flow's first packet has
+  // three reported tokens, more events than the egress queue takes, so no
+  // packet retires and every lane keeps 8 flows in flight, 32 in all. Every
+  // packet ends with the first two bytes of a reported token and the flow's
+  // next packet starts with the other two, so a packet that runs with a
+  // wrong context, or ahead of the flow's earlier events on another lane,
+  // gives a wrong or misplaced event.
+  task automatic flow_table_limit();
+    int            next_token [48];
+    int            slot;
+    int            token;
+    int            waited = 0;
+    int            low_run = 0;
+    logic [31:0]   status;
+    pps_ref_packet packet;
+
+    rs_hold_low = 1'b1;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int f = 0; f < 48; f++) begin
+        slot   = 1024 + 8 * f + f % 8;
+        packet = make_packet(slot, pass == 0, 1'b0);
+        if (pass == 0) begin
+          repeat (3) begin
+            token = random.range(0, 3);
+            for (int k = 0; k < 4; k++) packet.payload.push_back(tables.token_byte[token][k]);
+          end
+          repeat (2) packet.payload.push_back(8'h00);
+        end else begin
+          for (int k = 2; k < 4; k++) packet.payload.push_back(tables.token_byte[next_token[f]][k]);
+          repeat (3) begin
+            token = random.range(4, 7);
+            for (int k = 0; k < 4; k++) packet.payload.push_back(tables.token_byte[token][k]);
+          end
+        end
+        next_token[f] = random.range(0, 3);
+        for (int k = 0; k < 2; k++) packet.payload.push_back(tables.token_byte[next_token[f]][k]);
+        send(packet);
+        if (packet.events != (pass == 0 ? 3 : 1)) begin
+          fail($sformatf("bench: flow table packet of pass %0d gives %0d events", pass, packet.events));
+        end
+      end
+
+      // Held until the input stalls on the 33rd flow
+      if (pass == 0) begin
+        while (low_run < 200 && waited < 20000) begin
+          @(negedge clk);
+          waited++;
+          low_run = (pl_ready === 1'b0 && sending != null) ? low_run + 1 : 0;
+        end
+        if (low_run < 200) begin
+          miss("flow table case: the input never stalled with 48 new flows and results held back, where 8 flows a lane allow 32");
+        end
+        register_read(REG_STATUS, status);
+        note($sformatf("flow table case: STATUS %08h with results held back", status));
+        if (status[7:4] !== 4'hf || status[15:8] !== 8'd32) begin
+          miss($sformatf("flow table case: STATUS %08h with results held back, 32 packets of 32 flows in flight expected, 8 on each lane",
+                         status));
+        end
+        rs_hold_low = 1'b0;
+      end
+    end
+    drain("flow table limit");
+  endtask
+
   // Bursts inside the workload, on its eight flows, two to a lane. Token 0
   // is made two bytes long and reported, and every pair of its bytes sits
   // behind two filler bytes, so that it is the only token that can end
@@ -3827,6 +3958,7 @@ module pps_tb;
       "stale_copy":         test_stale_copy();
       "save_overtake":      test_save_overtake();
       "event_burst":        test_event_burst();
+      "event_burst_flows":  test_event_burst_flows();
       "answered_reset":     test_answered_reset();
       "disable_mid_packet": test_disable_mid_packet();
       default:              fail({"unknown test ", name});
