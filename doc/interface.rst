@@ -300,7 +300,7 @@ CONTROL bit 0         enable, 1 lets packets start on the payload port
 CONTROL bit 1         unexpected_en, 1 makes an event for every unexpected token
 STATUS bit 0          busy, a packet is in flight, a lane is not idle or the context partition is not idle
 STATUS bit 4+N        lane N holds a packet that has not retired
-STATUS bits 15:8      packets accepted and not yet retired, 0 to 128
+STATUS bits 15:8      packets accepted and not yet retired, 0 to 192 (48 a lane)
 ===================== ========================================================================
 
 Accesses follow these rules.
