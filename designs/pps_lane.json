@@ -67,7 +67,7 @@
       "+test=flow_reuse",
       "+test=lane_move",
       "+test=swap",
-      "+test=power_up,five_flows,long_packets",
+      "+test=power_up,five_flows,long_packets,ctx_sweep",
       "+test=dense",
       "+test=stale_copy,save_overtake,event_burst,event_burst_flows,answered_reset,disable_mid_packet"
     ],

@@ -2707,6 +2707,129 @@ module pps_tb;
     empty_beat_probe();
   endtask
 
+  // --------------------------------------------------------------- context sweep
+
+  // Sixteen tokens of 8 bytes, tokens 8 to 15 the complements of tokens 0 to 7
+  // in bytes 0 to 6, so the saved history bits take both values. Every
+  // state starts and reports, so each token gives an event.
+  function automatic void sweep_context_tables();
+    for (int t = 0; t < TOKEN_ENTRIES; t++) begin
+      for (int k = 0; k < TOKEN_MAX_BYTES; k++) begin
+        if (t >= 16) begin
+          tables.token_byte[t][k] = 8'h00;
+        end else if (t >= 8 && k < 7) begin
+          tables.token_byte[t][k] = ~tables.token_byte[t - 8][k];
+        end else begin
+          tables.token_byte[t][k] = 8'(random.range(1, 254));
+        end
+      end
+      tables.token_length[t] = t < 16 ? 4'd8 : 4'd0;
+    end
+    for (int j = 0; j < STATES; j++) begin
+      tables.follow[j]       = 32'h0;
+      tables.state_token[j]  = 5'(j % 16);
+      tables.state_start[j]  = 1'b1;
+      tables.state_report[j] = 1'b1;
+    end
+  endfunction
+
+  // Each sweep flow is one run of whole tokens back to back, cut into packets
+  // wherever the caller asks. A token matches only from the token's first
+  // byte, so an event after a cut needs the saved history and count intact.
+  byte unsigned sweep_stream [int][$];
+
+  function automatic pps_ref_packet sweep_packet(int slot, int length);
+    pps_ref_packet packet = make_packet(slot, !model.flow_open(slot), 1'b0);
+    int            token;
+
+    if (packet.flow_new) begin
+      sweep_stream[slot] = {};
+    end
+    while (sweep_stream[slot].size() < length) begin
+      token = random.range(0, 15);
+      for (int k = 0; k < 8; k++) begin
+        sweep_stream[slot].push_back(tables.token_byte[token][k]);
+      end
+    end
+    repeat (length) begin
+      packet.payload.push_back(sweep_stream[slot].pop_front());
+    end
+    return packet;
+  endfunction
+
+  // Phase 1: four flows on each bank, one per lane, sent together so that the
+  // four loads and the four saves meet on the bank. Every packet ends after
+  // byte 6 of a token (count 7) and the next packet starts with byte 7. The
+  // lane of each flow turns every second round, so over nine rounds every
+  // flow saves on every lane and loads both on the lane that saved it and on
+  // another one. Each batch is drained, so every packet after the first
+  // loads its context.
+  //
+  // Phase 2: eight flows on one bank, cut at random into packets of 1 to 8
+  // bytes. Four flows send bursts of three packets, one to a lane, and then
+  // four retired flows send one packet each, which loads. A lane then has
+  // one load and up to three saves for the same bank as the other three
+  // lanes, and its queue fills while the bank serves them in turn.
+  task automatic test_ctx_sweep();
+    int            slots [8][8];
+    int            shift [9] = '{0, 0, 1, 1, 2, 2, 3, 3, 0};
+    int            lanes [$];
+    int            used [int];
+    int            word;
+    pps_ref_packet batch [$];
+
+    cycle_limit = 60000;
+    sweep_context_tables();
+    write_tables();
+    set_control(1'b1, 1'b1);
+    learn_lane_order("context sweep lane order");
+
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int f = 0; f < 8; f++) begin
+        do begin
+          word = random.range(0, 127);
+        end while (used.exists(8 * word + bank));
+        used[8 * word + bank] = 1;
+        slots[bank][f] = 8 * word + bank;
+      end
+    end
+
+    // Phase 1
+    for (int round = 0; round < 9; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        batch.delete();
+        foreach (lane_order[p]) begin
+          for (int f = 0; f < 4; f++) begin
+            if ((f + shift[round]) % 4 == lane_order[p]) begin
+              batch.push_back(sweep_packet(slots[bank][f], round == 0 ? 15 : 16));
+            end
+          end
+        end
+        send_batch(batch, $sformatf("context sweep round %0d bank %0d", round, bank), lanes);
+      end
+    end
+
+    // Phase 2
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int round = 0; round < 6; round++) begin
+        int first = 4 * (round % 2);
+        int other = 4 - first;
+
+        repeat (3) begin
+          for (int f = 0; f < 4; f++) begin
+            send(sweep_packet(slots[bank][first + f], random.range(1, 8)));
+          end
+        end
+        for (int f = 0; f < 4; f++) begin
+          send(sweep_packet(slots[bank][other + f], random.range(1, 8)));
+        end
+        wait_sent();
+        wait_cycles(random.range(0, 40));
+      end
+      drain($sformatf("context contention bank %0d", bank));
+    end
+  endtask
+
   // ==========================================================================
   // Directed runs of the review cases
   // ==========================================================================
@@ -3955,6 +4078,7 @@ module pps_tb;
       "five_flows":         test_five_flows();
       "long_packets":       test_long_packets();
       "dense":              test_dense();
+      "ctx_sweep":          test_ctx_sweep();
       "stale_copy":         test_stale_copy();
       "save_overtake":      test_save_overtake();
       "event_burst":        test_event_burst();
