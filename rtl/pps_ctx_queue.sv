@@ -100,10 +100,19 @@ module pps_ctx_queue (
   end
 
   // The lane's four credits keep a request from arriving while all four
-  // entries are full.
-  // The check waits until reset is known, so a four-state power-up does not
-  // trip it on unknown counts.
-  queue_overflow : assert property (@(posedge gated_clk) disable iff (reset !== 1'b0) !(in_valid && count == 3'd4));
+  // entries are full. The check starts after the first reset, so that a
+  // power-up from an unknown or random state does not trip it on counts
+  // that no reset has cleared yet.
+  logic checking = 1'b0;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  queue_overflow : assert property (@(posedge gated_clk) disable iff (reset !== 1'b0 || !checking)
+                                    !(in_valid && count == 3'd4));
 
   // --------------------------------------------------------------------------
   // Head

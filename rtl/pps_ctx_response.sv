@@ -32,7 +32,16 @@ module pps_ctx_response (
     end
   end
 
-  response_one_hot : assert property (@(posedge clk) disable iff (reset) $onehot0(hit));
+  // The check starts after the first reset, as the queue's does.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  response_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) $onehot0(hit));
 
   // --------------------------------------------------------------------------
   // Response register
