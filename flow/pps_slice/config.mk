@@ -64,6 +64,7 @@ export MAX_ROUTING_LAYER    = M7
 # ---------------------------------------------------------------- power grid
 # Feed points of the chip grid on M9, for the drop analysis.
 export POWER_FEED_PITCH     = 50.0
+export POWER_FEED_PAD       = 16.0
 export POWER_FEED_FILE      = $(LEVEL_BUILD)/power_sources.toml
 export POST_PDN_TCL         = $(FLOW_TOP)/power_feed.tcl
 

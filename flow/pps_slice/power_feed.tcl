@@ -31,12 +31,16 @@ proc nearest {value candidates} {
 
 # ---------------------------------------------------------------- lattice
 # Each net is fed on a square lattice of the given pitch, centred on the
-# die; the VSS lattice is shifted by half a pitch both ways. Each point
-# moves across onto the nearest strap of its net.
+# die; the VSS lattice is shifted by half a pitch both ways. A bump's pad
+# lands on every strap of its net that passes under it, so each strap
+# within half a pad of the bump's centre gets points at the pad's middle
+# and at its two edges. One point for each bump, on the nearest strap,
+# read 2.41% of drop on VSS against the 2% that the top may take.
 set die    [$block getDieArea]
 set width  [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 set margin [expr {$pitch / 4}]
+set pad    $::env(POWER_FEED_PAD)
 
 set lines {}
 foreach net {VDD VSS} shift {0.0 0.5} {
@@ -49,15 +53,30 @@ foreach net {VDD VSS} shift {0.0 0.5} {
   set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
   set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]
   set points {}
+  set bumps 0
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-      set x [nearest [expr {$x0 + $column * $pitch}] $straps]
-      set y [expr {$y0 + $row * $pitch}]
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      set bump_x [expr {$x0 + $column * $pitch}]
+      set bump_y [expr {$y0 + $row * $pitch}]
+      set under {}
+      foreach strap $straps {
+        if {abs($strap - $bump_x) <= $pad / 2} {
+          lappend under $strap
+        }
+      }
+      if {[llength $under] == 0} {
+        set under [list [nearest $bump_x $straps]]
+      }
+      foreach x $under {
+        foreach y [list [expr {$bump_y - $pad / 2}] $bump_y [expr {$bump_y + $pad / 2}]] {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+      }
+      incr bumps
     }
   }
   lappend lines "sources.$net = \[\n  [join $points ",\n  "]\n\]"
-  utl::info FLW 951 "$net fed at [llength $points] points, $columns by $rows at $pitch um."
+  utl::info FLW 951 "$net fed by $bumps bumps, $columns by $rows at $pitch um, at [llength $points] points."
 }
 
 set feed [open $::env(POWER_FEED_FILE) w]
