@@ -48,7 +48,7 @@ FLAT_ARGS = --build $(BUILD) --sdc $(SDC_pps_slice) --platform $(PLATFORM_DIR) \
 
 flat-timing:
 	@python3 $(ROOT)/scripts/flat_timing.py $(FLAT_ARGS) --stage final --parasitics $(SIGNOFF_OUT) \
-	  --clocks propagated --work $(CHECKS_DIR)/flat/final
+	  --spef-corners slow=SS,fast=FF --clocks propagated --work $(CHECKS_DIR)/flat/final
 
 PLACE_SPEF_DIR := $(CHECKS_DIR)/flat/place/parasitics
 

@@ -38,9 +38,12 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script, without the script")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--spef-corners", default="slow=slow,fast=fast",
+                        help="file name of each corner's parasitics, as CORNER=NAME pairs")
     args = parser.parse_args()
 
     estimate = args.estimate
+    spef_names = dict(pair.split("=", 1) for pair in args.spef_corners.split(","))
     os.makedirs(args.work, exist_ok=True)
     print(f"flat timing of pps_slice on {args.stage} netlists, {args.clocks} clocks, "
           f"{'no parasitics' if args.parasitics == 'none' else 'parasitics from ' + args.parasitics}")
@@ -57,7 +60,7 @@ def main():
             name = f"{mode}_{corner}"
             report = os.path.join(args.work, f"{name}.txt")
             log = os.path.join(args.work, f"{name}.log")
-            environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_STAGE=args.stage,
+            environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SPEF_CORNER=spef_names[corner], FLAT_STAGE=args.stage,
                                FLAT_BUILD=os.path.abspath(args.build), PLATFORM_DIR=args.platform,
                                FLAT_REPORT=report, FLAT_SDC=os.path.abspath(args.sdc),
                                FLAT_CLOCKS=args.clocks,
@@ -76,6 +79,8 @@ def main():
             text = open(report).read() if os.path.isfile(report) else ""
             for line in re.findall(r"^MISS .*$", text, re.M):
                 item(False, f"{mode} {corner}: {line[6:]}")
+            for line in re.findall(r"^info .*$", text, re.M):
+                print(f"info  {mode} {corner}: {line[6:]}")
             result = re.search(r"^RESULT mode \S+ corner \S+ stage \S+ setup (\S+) hold (\S+) "
                                r"setup_tns (\S+) hold_tns (\S+) clocks (\S+)$", text, re.M)
             if status != 0 or result is None:
