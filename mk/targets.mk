@@ -94,6 +94,6 @@ idle-power:
 	  --build $(BUILD) --stage $(CHECK_NETLIST) --signoff $(IDLE_SIGNOFF) --views $(VIEW_DIR) \
 	  --platform $(PLATFORM_DIR) --cell-models $(CELL_MODELS) --macro-models $(SRAM_MODELS) \
 	  --wrapper $(ROOT)/scripts/power_window.sv --script $(ROOT)/scripts/window_power.tcl \
-	  --work $(CHECKS_DIR)/power --timer '$(PNR_CMD)' \
+	  --corner TT --work $(CHECKS_DIR)/power --timer '$(PNR_CMD)' \
 	  --rtl-sim '$(call SIM_CHECK_CMD,{files},{top},1)' \
 	  --gate-sim '$(call SIM_NETLIST_CMD,{files},{top},1) $(call SIM_RANDOM_START,1)'
