@@ -6,7 +6,7 @@
 
 CI_DIR      := $(BUILD)/ci
 CI_CORES    ?= 5
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_STEPS    := ci-function-pps_lane ci-function-pps_ctx ci-function-pps_slice \
                ci-flow ci-equiv ci-early-pps_lane ci-early-pps_ctx ci-early-pps_slice ci-floorplan
 
@@ -16,7 +16,7 @@ ci: $(CI_STEPS)
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------- function
-# Lock, design description, testbench and mutants at every level. The rules
+# Lock, design description, testbench, mutants and coverage at every level. The rules
 # are written out, since make searches no pattern rule for a phony target.
 define function_rule
 ci-function-$(1):
