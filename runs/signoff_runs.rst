@@ -1,0 +1,73 @@
+=======================================
+Whole sign-off runs of the frozen RTL
+=======================================
+
+1. Runs
+=======
+
+Every level was built from a clean build folder (lanes of run L5, the
+context partition as in run C3, the top of run R7 with the port-buffer ECO)
+and run through ``signoff run signoff/LEVEL.toml --record`` whole, which
+covers both modes, ``func`` and ``shift``, at SS, TT and FF. The partitions'
+runs used 7 and 6 jobs side by side, the top's 10. The lines below are
+excerpts of each report (``build/signoff/LEVEL/report.json``).
+
+2. Lane
+=======
+
+The lane passed on its first run of this RTL, in 40 minutes.
+
+.. code-block:: text
+
+   pass  slack     setup/func/SS: 0.039095 ns (at least 0), u_input.cfg_addr_q[7]$_DFFE_PP_/QN to u_scan.u_tables.staged_store_q[30]$_DFFE_PP_/D
+   pass  slack     hold/func/SS: 0.007686 ns (at least 0), rst_n to u_input.reset_n$_DFF_P_/D
+   pass  slack     hold/func/FF: 0.009325 ns (at least 0), u_scan.u_tables.unexpected_en_q$_DFFE_PP_/QN to u_scan.u_tables.state_start_q[27]$_DFFE_PP_/SI
+   pass  slack     setup/shift/SS: 3.2519 ns (at least 0), scan_in[2] to u_context.copy_context[368]$_DFFE_PP_/SI
+   pass  clocks    port_skew/func/SS/clk: 0.018732 ns (at most 0.04444), u_input.in_data_q[60]$_DFFE_PP_/CLK at 0.2778, mean 0.2965; 0 of 512 port registers over
+   pass  clocks    slew/func/TT: 24.416 ps (at most 60), u_scan.u_tables.follow_q[8][24]$_DFFE_PP_/CLK; 0 of 6026 pins over
+   pass  coverage  lines: 100 % (at least 90), 733 of 733 covered
+   pass  coverage  branches: 99.317 % (at least 90), 291 of 293 covered
+   pass  mutants   all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   pass  mutants   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   pass  power     total: 33.51 mW on the run test=workload, mode func, corner TT
+   pass  ir        drop/VDD: 0.67229 % (at most 1), 4.71 mV at u_buffer.u_buffer_hi.u_sram (6.34, 85.968)
+   pass  ir        drop/VSS: 0.665 % (at most 1), 4.66 mV at u_buffer.u_buffer_hi.u_sram (6.34, 85.584)
+   pass  drc       deck: ran 258 rules
+   pass  lvs       opens: 0 of 28100 nets open
+   SIGNOFF PASS pps_lane-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Gate-level runs of every bench entry passed on the synthesized and the final
+netlist from three random starts and from all ones. The two uncovered
+branches are the table read's unowned arm in ``pps_lane_config`` and the
+history clamp's upper arm in ``pps_lane_scan_select``.
+
+3. Context partition
+====================
+
+The context partition's first run of this bench failed on mutants alone, 24
+of 30 (bar 26). The ``ctx_sweep`` run, which saves and loads contexts with
+all seven history bytes and a count of 7 on every lane and bank and lets
+four lanes contend for one bank, caught three of the six survivors. The
+other three cannot show at the slice's pins: two flip bits 99 and 108 of the
+reserved run-counter field, which the lanes neither read nor save, and one
+changes the response data only while its valid is low. The slice's
+gate-level runs from random starts then tripped the partition's queue
+assertion at the first edge, before any reset, and both of its assertions now
+start after the first reset (the netlist is unchanged). The second run
+passed, in 45 minutes.
+
+.. code-block:: text
+
+   pass  slack     setup/func/SS: 0.020421 ns (at least 0), ctx1_req_valid to clockgate$_928/ENA
+   pass  slack     hold/func/FF: 0.00714 ns (at least 0), g_lane[3].u_queue.in_data[70]$_DFFE_PP_/QN to g_lane[3].u_queue.entry_data[1][70]$_DFFE_PP_/D
+   pass  slack     setup/shift/SS: 3.2093 ns (at least 0), ctx1_req_valid to clockgate$_928/ENA
+   pass  clocks    port_skew/func/SS/clk: 0.026156 ns (at most 0.04444), g_lane[0].u_queue.in_valid$_DFF_P_/CLK at 0.3185, mean 0.3447; 0 of 1088 port registers over
+   pass  coverage  lines: 100 % (at least 90), 132 of 132 covered
+   pass  coverage  branches: 100 % (at least 90), 46 of 46 covered
+   pass  mutants   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   pass  mutants   control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   pass  power     total: 36.16 mW on the run test=workload, mode func, corner TT
+   pass  ir        drop/VDD: 0.20643 % (at most 1), 1.44 mV at clkbuf_leaf_1_clk (57.888, 20.25)
+   pass  ir        drop/VSS: 0.21814 % (at most 1), 1.53 mV at clkbuf_leaf_1_clk (57.888, 20.52)
+   pass  lvs       opens: 0 of 25334 nets open
+   SIGNOFF PASS pps_ctx: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
