@@ -447,15 +447,17 @@ taps and macros over the core area.
 =============== ====== ========== ========== ===================== ===========
 Level           Cells  Cell area  Macro area Outline               Utilization
 =============== ====== ========== ========== ===================== ===========
-lane, base      24,250 4,052 um2  843 um2    126.144 x 95.850 um   43.2%
+lane, base      26,328 4,472 um2  843 um2    126.144 x 103.680 um  43.3%
 context         21,215 3,685 um2  11,236 um2 264.288 x 127.170 um  46.3%
 =============== ====== ========== ========== ===================== ===========
 
-The lane keeps the ratio of 1.3:1 (1.32). The context partition is as wide as
-two lanes and the 12 um channel between them. With about 8% more cells the
-class-run lane fills about 46% of the same outline.
+The lane grew from 95.850 um to 103.680 um tall when its descriptor FIFO went
+from 8 to 32 packets, which keeps it at 43% and puts its ratio at 1.22:1. The
+context partition is as wide as two lanes and the 12 um channel between
+them. With about 8% more cells the class-run lane fills about 46% of the
+same outline.
 
-The die is 287.712 x 352.890 um. Its channels are listed below, each at most
+The die is 287.712 x 367.200 um. Its channels are listed below, each at most
 12 um as the specification requires.
 
 ==================================== ===========
@@ -464,7 +466,7 @@ Channel                              Width
 west edge to lanes and context       11.664 um
 between the two lane columns         12.000 um
 east edge                            11.760 um
-south edge to lanes 2 and 3          11.070 um
+south edge to lanes 2 and 3          9.720 um
 lanes 2 and 3 to context             10.260 um
 context to lanes 0 and 1             10.530 um
 lanes 0 and 1 to north edge          2.160 um
