@@ -16,34 +16,54 @@ the lanes and the context partition as their placed abstracts.
 
 ## Status
 
-Every level is at full size, placed, clock-tree built, routed and written as
-GDS. Both partitions have passed a whole sign-off run (SIGNOFF PASS). The
-top's whole run is not finished, and its slack check fails on the lane
-view's minimum period because the views count the clock uncertainty a second
-time, so the slice is not signed off. The RTL is not frozen yet. Figures below come from commit
-`120154a` and the runs named in each row; figures at placement rest on ideal
-clocks and are estimates.
+Every level is at full size and has been built from RTL to GDS in one clean
+build folder, then run through a whole `signoff run` in both modes (`func`
+and `shift`). Both partitions are signed off (SIGNOFF PASS). The top's first
+whole run failed on gate-level runs, the static drop and the partitions'
+status, each since mended, and its mutants stood at 24 of 30; its second
+whole run was still running when these figures were written, so the slice
+is not signed off. The RTL is frozen at commit `dd2edae`. Figures come from
+the layouts built from commit `0969134` and the runs named in each row;
+figures at placement rest on ideal clocks and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, workload run | at least 16.0 bytes a cycle | 16.000 | `+test=workload` seed 1 (seeds 2 to 8 also 16.000) |
-| Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +20.4 ps, hold +7.1 ps, IR 0.22%, DRC and LVS clean | `runs/partition_route.rst` |
-| Lane, whole sign-off | SIGNOFF PASS | PASS on its third run: setup +31.6 ps, hold +7.0 ps, DRC and LVS clean | `runs/partition_route.rst` |
-| Grammar loop at placement | +60 ps or better | +131.7 ps (+14.7 ps after routing) | `runs/partition_place.rst`, `runs/partition_route.rst` |
-| Top, routed | setup and hold met | setup +18.3 ps, hold +10.3 ps; sign-off slack fails the lane view's minimum period (-12.9 ps) | `runs/slice_route.rst` |
-| Lane utilization | 43% | 43.2% | `runs/partition_place.rst` |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +39.1 ps, hold +7.7 ps, IR 0.67%, 33.5 mW | `runs/signoff_runs.rst` |
+| Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +20.4 ps, hold +7.1 ps, IR 0.22%, 36.2 mW | `runs/signoff_runs.rst` |
+| Top, whole sign-off | SIGNOFF PASS | first run FAIL (gatesim, IR, levels; mutants open); every other check passed, setup and hold met in both modes, DRC and LVS clean; second run not finished | `runs/signoff_runs.rst` |
+| Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off bench, `+test=workload` |
+| Throughput, bursts of 128 events a lane | at least 16.0 bytes a cycle | 16.000 | `+test=event_burst` |
+| Grammar loop at placement | +60 ps or better | +114.8 ps (+40.0 ps after routing) | `runs/review_runs.rst` |
+| Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
 | Context utilization | 46% | 46.3% | `runs/partition_place.rst` |
-| Channels | 12 um or less | 12.0 um widest | `runs/slice_place.rst` |
-| SLVT share | 35% or less | lane 2.8%, context 4.1%, top 20.8%, slice 4.9% | `runs/own_checks.rst` |
-| Clock-gated flops | 95% or more | 99.9% lane, 99.9% context, 97.6% top | `runs/own_checks.rst` (placement) |
-| Idle power | 15% of full load or less | 11.3% (estimate at placement) | `runs/own_checks.rst` |
-| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, slice 25 and 17 (open) | CI |
-| Lane cells, first synthesis | nearest 22,000 by `TOKENS` | 21,481 at `TOKENS` = 16 | `doc/spec.rst` section 2 |
+| Channels | 12 um or less | 12.0 um widest | `make check-floorplan-pps_slice` |
+| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top run passed | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, top 24 and 14 (open) | sign-off mutants |
+| Static drop, top | 2% a rail | 1.08% VDD, 1.83% VSS (`--only power,ir`) | `runs/signoff_runs.rst` |
+| Static drop, levels added | 3% a rail | 2.74% VDD and 3.07% VSS on the first top run's drop; 1.08 + 0.67 and 1.83 + 0.67 with the bump pads | `make targets` |
+| SLVT share | 35% or less | lane 2.9%, context 4.6%, top 15.4%, slice 5.0% | `make targets` |
+| Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | `make targets` |
+| Idle power | 15% of full load or less | 5.6% (2.80 mW against 49.85 mW) | `make idle-power`, `make targets` |
+| Flat timing across the levels | setup and hold met | setup +3.6 ps (SS), hold +6.7 ps (FF), both modes | `make flat-timing` |
+| Scan shift through every chain | every chain intact | PASS at every level on the final netlists | `make scan-sim-LEVEL` |
+| Four-state reset check | no control output unknown | PASS on the RTL and the final netlists | `make xcheck`, `make xcheck-final` |
 
-Open items stand in `signoff/pending` with their figures. Not yet done:
-whole sign-off runs of the lane and the top, flat timing on the routed
-levels, the idle-power and IR-sum checks on the final layouts, coverage in
-CI, the RTL freeze and the class-run revision.
+Open items stand in `signoff/pending` with their figures.
+
+The RTL was frozen at commit `dd2edae`, once the runs above had called for
+their last changes and coverage passed at every level. From here an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. The class-run revision has not been started.
+
+## Outlines
+
+The outlines below are those of the frozen RTL, as built.
+
+| Level | Die (um) | Die (um2) | Core (um) | Core (um2) |
+|---|---|---|---|---|
+| `pps_lane` | 126.144 x 103.680 | 13,078.6 | 121.824 x 101.520 | 12,367.6 |
+| `pps_ctx` | 264.288 x 127.170 | 33,609.5 | 259.956 x 125.010 | 32,497.1 |
+| `pps_slice` | 287.712 x 367.200 | 105,647.8 | 285.552 x 365.040 | 104,237.9 |
 
 ## Layout of the repository
 
@@ -76,10 +96,12 @@ never committed.
 | `make equiv-LEVEL NETLIST=FILE` | equivalence of a netlist with the RTL |
 | `make scan-sim-LEVEL`, `make xcheck`, `make flat-timing`, `make targets`, `make idle-power` | the project's own checks of what sign-off does not measure (`runs/own_checks.rst`) |
 | `make model` | both protocol models (needs the Debian package `rumur`) |
+| `make layouts` | every level to GDS: both partitions, their views, then the top |
+| `make signoff` | `make layouts`, a whole sign-off run of each level, then the scan, four-state, flat timing, idle power and target checks, with a summary of every failure |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
 The test command is `bash .ci/run`. It runs the targets of `make ci` side by
-side: `signoff run --only lock,design,bench,mutants` at every level, the lane
+side: `signoff run --only lock,design,bench,mutants,coverage` at every level, the lane
 flow through placement with its gate, the equivalence check of the placed
 lane netlist against the RTL, `signoff run --early` at every level, and the
 floorplan check, and it ends with a count of passed and failed steps.
