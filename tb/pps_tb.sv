@@ -326,6 +326,7 @@ module pps_tb;
   bit          rs_offered       = 1'b0;
   bit          rs_taken         = 1'b0;
   logic [63:0] rs_offered_data  = '0;
+  int          high_offset_events [4] = '{0, 0, 0, 0};
 
   function automatic void result_step();
     string message;
@@ -358,6 +359,9 @@ module pps_tb;
       fail(message);
     end else begin
       packet_event_cycle[board.last_packet] = cycle;
+      if (rs_data[EV_OFFSET_LSB + OFFSET_BITS - 1]) begin
+        high_offset_events[rs_data[EV_LANE_LSB +: 2]]++;
+      end
     end
     events_since_reset++;
     events_total++;
@@ -4062,6 +4066,110 @@ module pps_tb;
     end
   endtask
 
+  // --------------------------------------------------------------- egress edges
+
+  // Four new flows sent back to back into an idle slice take one lane each
+  function automatic void send_four_flows(int length, bit dense, int packets, ref int slots [4]);
+    pps_ref_packet packet;
+
+    for (int k = 0; k < packets; k++) begin
+      for (int flow = 0; flow < 4; flow++) begin
+        packet = make_packet(slots[flow], k == 0, 1'b0);
+        if (dense) begin
+          fill_tokens(packet, length);
+        end else begin
+          fill_sparse(packet, length, 40);
+        end
+        send(packet);
+      end
+    end
+  endfunction
+
+  // Events with the top offset bit set on every lane, through skid buffers
+  // that a stalling rs_ready keeps full, and then a core reset pulse of four
+  // edges with every skid buffer full. The pulse is the shortest that the
+  // bench follows as a reset (three edges low before it clears its
+  // expectations), and events still held in the top must not come out
+  // after release.
+  task automatic test_egress_edges();
+    int slots [4];
+    int waited;
+    int low_run;
+
+    cycle_limit = 100000;
+    sparse_tables(60);
+    write_tables();
+    set_control(1'b1, 1'b1);
+    for (int flow = 0; flow < 4; flow++) begin
+      slots[flow] = 8 * random.range(0, 255) + 2 * flow;
+    end
+
+    // Offsets of 8,192 bytes and more under a stalling sink
+    for (int lane = 0; lane < 4; lane++) begin
+      high_offset_events[lane] = 0;
+    end
+    rs_ready_percent = 40;
+    rs_burst_max     = 24;
+    send_four_flows(16383, 1'b0, 1, slots);
+    drain("high offsets");
+    rs_ready_percent = 100;
+    rs_burst_max     = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (board.lane_events[lane] == 0 || high_offset_events[lane] == 0) begin
+        fail($sformatf("bench: lane %0d sent %0d events, %0d of them at offsets of 8,192 or more",
+                       lane, board.lane_events[lane], high_offset_events[lane]));
+      end
+    end
+    note($sformatf("events at offsets of 8,192 or more by lane: %0d %0d %0d %0d",
+                   high_offset_events[0], high_offset_events[1], high_offset_events[2], high_offset_events[3]));
+
+    // Every lane backed up behind a held rs_ready
+    rs_hold_low = 1'b1;
+    for (int flow = 0; flow < 4; flow++) begin
+      slots[flow] = (slots[flow] + 1) % 2048;
+    end
+    send_four_flows(2048, 1'b1, 6, slots);
+    waited  = 0;
+    low_run = 0;
+    while (low_run < 64 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+      low_run = (pl_ready === 1'b0 && sending != null) ? low_run + 1 : 0;
+    end
+    if (low_run < 64) begin
+      fail("bench: the input never stalled with results held back");
+    end
+
+    // Short reset pulse, then the sink opened to anything left over
+    core_reset_assert();
+    while (!core_reset_active) begin
+      @(negedge clk);
+    end
+    core_reset_release();
+    rs_hold_low = 1'b0;
+    wait_cycles(200);
+    if (events_since_reset != 0) begin
+      fail($sformatf("%0d events on rs_data after a four-edge core reset pulse with every skid buffer full",
+                     events_since_reset));
+    end
+
+    // Traffic on every lane after the pulse
+    set_control(1'b1, 1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      board.lane_events[lane] = 0;
+    end
+    for (int flow = 0; flow < 4; flow++) begin
+      slots[flow] = (slots[flow] + 8) % 2048;
+    end
+    send_four_flows(512, 1'b1, 1, slots);
+    drain("after a short core reset pulse");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (board.lane_events[lane] == 0) begin
+        fail($sformatf("no event from lane %0d after a short core reset pulse", lane));
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------- run list
 
   task automatic run_test(string name);
@@ -4085,6 +4193,7 @@ module pps_tb;
       "event_burst_flows":  test_event_burst_flows();
       "answered_reset":     test_answered_reset();
       "disable_mid_packet": test_disable_mid_packet();
+      "egress_edges":       test_egress_edges();
       default:              fail({"unknown test ", name});
     endcase
   endtask
