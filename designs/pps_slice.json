@@ -75,7 +75,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=flow_reuse",
+      "+test=flow_reuse,egress_edges",
       "+test=lane_move",
       "+test=swap",
       "+test=power_up,five_flows,long_packets,ctx_sweep",
