@@ -232,3 +232,48 @@ of that RTL in a separate build folder, ``make targets`` gave 2,963 of 3,036
 top flops behind a gate (97.6%, 99.6% for the slice), and ``make
 idle-power`` gave 0.494 mW idle against a 4.365 mW busy sample (11.3%), both
 placement estimates. The ``clock_gating_top`` pending row was removed.
+
+
+6. Results on the final layouts
+===============================
+
+Every check was run again on the final netlists of the layouts built from
+commit ``0969134`` (lane run L5, context partition as in C3, top run R7),
+with the parasitics and reports of the whole sign-off runs recorded in
+``signoff_runs.rst``.
+
+========================== ======= ==================================================================
+Check                      Result  Figures
+========================== ======= ==================================================================
+``scan-sim-pps_lane``      PASS    4 chains of 1,506 and 1,507 flops, none wrong or unknown
+``scan-sim-pps_ctx``       PASS    4 chains of 1,421 and 1,422 flops
+``scan-sim-pps_slice``     PASS    all 25 chains through the partitions' netlists, the top's own of
+                                   937, 938, 938 and 86 flops (the last on ``reg_clk``)
+``xcheck`` (RTL)           PASS    29 outputs known after their resets, 9 accesses answered
+``xcheck-final``           PASS    29 outputs known for 1,016 cycles and more, 9 accesses answered
+``flat-timing``            PASS    between registers and macros: setup +3.6 ps (``func``, SS), hold
+                                   +6.7 ps (FF), setup above +8,800 ps and hold +6.7 ps in ``shift``
+``idle-power``             PASS    slice idle 2.80 mW of standard-cell power in the bench's idle window
+``targets``                FAIL    SLVT 2.9, 4.6, 15.4 and 5.0 %; gated flops 99.9, 99.9, 97.9 and
+                                   99.7 %; idle 5.6 % of 49.85 mW; IR sum VDD 2.74 %, VSS **3.07 %**
+========================== ======= ==================================================================
+
+The IR sum of ``targets`` read the top's first whole run, whose drop (2.07%
+on VDD, 2.41% on VSS) came from one feed point for each bump. With each bump
+as a 16 um pad over the straps under it, ``signoff run --only power,ir`` on
+the same layout gave 1.08% and 1.83%, which add to 1.75% and 2.50% with the
+lane's 0.67%. ``make targets`` must be run again on the top's second whole
+run, which was not finished when this record was written.
+
+Flat timing reads the top's constraints in one session with every
+partition register in it. The port budgets follow the mean clock arrival of
+all those registers, about 90 ps off the top's own at FF, which sign-off
+uses with the partitions as blocks. Port paths are therefore printed for
+information (setup -1.9 ps at SS, hold -21.5 ps at FF, both at
+``u_ingress.beat`` and the ingress's clock gates from ``pl_data`` and
+``pl_valid``) and are judged by the top's own sign-off run, where they
+passed. The verdict covers the paths between registers and macros.
+
+The idle window is the bench's ``idle_start_ns`` to ``idle_end_ns``; the
+full load is the sum of the sign-off power checks less the macros, with the
+lane counted four times.
