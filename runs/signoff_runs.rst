@@ -71,3 +71,46 @@ passed, in 45 minutes.
    pass  ir        drop/VSS: 0.21814 % (at most 1), 1.53 mV at clkbuf_leaf_1_clk (57.888, 20.52)
    pass  lvs       opens: 0 of 25334 nets open
    SIGNOFF PASS pps_ctx: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+4. Top
+======
+
+The top's first whole run, on top run R7 with the port buffer that the
+ECO now puts back on ``rg_req``, took 84 minutes, most of it in the DRC
+deck's 215 windows. Every check of layout, timing, crossings, coverage and
+bench passed; four did not.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 634 s
+   PASS  crossings    9 of 9 items passed, 646 s
+   PASS  coverage     3 of 3 items passed, 667 s
+   FAIL  gatesim      0 of 24 items passed, 1035 s
+           fail synth/test=workload: fails from seed1: %Error: pps_ctx_queue.sv:106: Assertion failed in pps_tb.dut.u_u_ctx.g_lane[1].u_queue.queue_overflow
+   FAIL  ir           0 of 2 items passed, 1623 s
+           fail drop/VDD: 2.0656 % (at most 2), 14.5 mV at u_ctx (143.802, 185.037)
+           fail drop/VSS: 2.4096 % (at most 2), 16.9 mV at u_lane2 (74.736, 63.207)
+   PASS  clocks       16 of 16 items passed, 1768 s
+   PASS  lvs          7 of 7 items passed, 2288 s
+   OPEN  mutants      1 of 2 items passed, 3089 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 5062 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pps_ctx: build/signoff/pps_ctx/report.json says FAIL
+   SIGNOFF FAIL pps_slice-base (not signed off): 25 passed; failed: gatesim, ir, levels; open: mutants
+
+Each miss has been mended since. The context partition's assertions tripped
+in the gate-level runs from random starts before any reset and now start
+after the first one (section 3), and that partition passed its second run.
+The drop came from one feed point for each bump: each bump now lands as a 16
+um pad on every strap of its net under it, and ``signoff run --only
+power,ir`` on the same layout gave 1.08% on VDD and 1.83% on VSS. The
+``egress_edges`` run catches two of the six surviving mutants (an event's
+offset bit 13 through a full skid buffer, and the egress left out of a core
+reset), which gives 26 of 30 on the same draw. Of the other four, two only
+hold a clock gate open, one loses lane 0's ``in_flow_end``, which only adds a
+save of a closed flow that nothing within the interface reads again, and one
+changes a constant of lane 2's history limit.
+
+The top's second whole run, at commit ``7e722c0`` on the same layout, was
+started before this record was written and had not finished.
