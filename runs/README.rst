@@ -171,6 +171,36 @@ short record in this folder.
      - 0
      - 2,616 um2 (placed)
      - ``review_runs.rst``
+   * - L5
+     - lane
+     - sign-off
+     - +39.1 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 4,631 um2
+     - ``signoff_runs.rst``
+   * - C4
+     - context
+     - sign-off
+     - +20.4 ps
+     - 0
+     - +7.1 ps
+     - 1 edge
+     - 0
+     - 3,960 um2
+     - ``signoff_runs.rst``
+   * - R7
+     - slice
+     - sign-off, first run
+     - met (36 of 36)
+     - 0
+     - met
+     - 1 edge
+     - 0
+     - see record
+     - ``signoff_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts) and ``ci_checks.rst`` (the placement gate).
