@@ -11,8 +11,10 @@ contexts) and the top (`pps_slice`).
 
 <img src="doc/images/pps_slice_place.png" alt="Placed slice" width="320">
 
-The picture shows the placed slice of the run in `runs/slice_place.rst`, with
-the lanes and the context partition as their placed abstracts.
+The picture shows the placed slice of top run R7 (`runs/review_runs.rst`),
+with the lanes and the context partition as their placed abstracts; the
+ingress is green, the feeds magenta, the egress yellow and the register
+port cyan.
 
 ## Status
 
