@@ -112,5 +112,13 @@ hold a clock gate open, one loses lane 0's ``in_flow_end``, which only adds a
 save of a closed flow that nothing within the interface reads again, and one
 changes a constant of lane 2's history limit.
 
-The top's second whole run, at commit ``7e722c0`` on the same layout, was
-started before this record was written and had not finished.
+The top's second whole run, at commit ``7e722c0`` on the same layout, had
+passed the following when this record was written; DRC, LVS and the
+partitions' status were still running.
+
+.. code-block:: text
+
+   PASS  slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics
+   PASS  bench, coverage, gatesim (every entry from three random starts and from all ones)
+   PASS  mutants      2 of 2 items passed, 1527 s  (27 of 30 caught, 3 equivalent; control 16 of 20)
+   PASS  power, ir    (VDD and VSS fed at 336 and 294 points of 42 and 35 bump pads)
