@@ -201,6 +201,16 @@ short record in this folder.
      - 0
      - see record
      - ``signoff_runs.rst``
+   * - R7
+     - slice
+     - sign-off, fourth run (PASS)
+     - +4.3 ps
+     - 0
+     - +6.7 ps
+     - 1 edge
+     - 0
+     - 3,252 um2
+     - ``signoff_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts) and ``ci_checks.rst`` (the placement gate).

@@ -53,3 +53,31 @@ pps_lane-base,setup_slack_ns,0.039095
 pps_lane-base,synth_cells,23954
 pps_lane-base,timed_endpoints,26948
 pps_lane-base,wire_length_um,212800
+pps_slice-base,bench_busy_end_ns,13153.2
+pps_slice-base,bench_busy_start_ns,5515.47
+pps_slice-base,bench_bytes_per_cycle,16
+pps_slice-base,bench_cycles,18668
+pps_slice-base,bench_dense_events_per_cycle,0.4
+pps_slice-base,bench_event_burst_bytes_per_cycle,16
+pps_slice-base,bench_event_burst_flows_bytes_per_cycle,10.223
+pps_slice-base,bench_five_flow_bytes_per_cycle,10.153
+pps_slice-base,bench_idle_end_ns,16578.2
+pps_slice-base,bench_idle_start_ns,14802.2
+pps_slice-base,bench_long_packet_bytes_per_cycle,7.42
+pps_slice-base,bench_swap_baseline_cycles,62
+pps_slice-base,bench_swap_cycles,62
+pps_slice-base,bench_workload_burst_bytes_per_cycle,16
+pps_slice-base,bench_workload_bytes_per_event,25.045
+pps_slice-base,cell_area_um2,3251.57
+pps_slice-base,core_area_um2,104238
+pps_slice-base,die_area_um2,105648
+pps_slice-base,excepted_endpoints,700
+pps_slice-base,exceptions,10
+pps_slice-base,hold_slack_ns,0.006709
+pps_slice-base,max_delays_ns,10.8888
+pps_slice-base,period_ns,0.8888
+pps_slice-base,power_mw,182.156
+pps_slice-base,setup_slack_ns,0.004334
+pps_slice-base,synth_cells,13281
+pps_slice-base,timed_endpoints,20356
+pps_slice-base,wire_length_um,350363

@@ -112,13 +112,61 @@ hold a clock gate open, one loses lane 0's ``in_flow_end``, which only adds a
 save of a closed flow that nothing within the interface reads again, and one
 changes a constant of lane 2's history limit.
 
-The top's second whole run, at commit ``7e722c0`` on the same layout, had
-passed the following when this record was written; DRC, LVS and the
-partitions' status were still running.
+The top's second whole run, at commit ``7e722c0`` on the same layout,
+passed every check up to mutants and was stopped with the machine before
+DRC, LVS and the partitions' status had ended. Its third, at ``c1abf44``,
+ended with one miss:
 
 .. code-block:: text
 
-   PASS  slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics
-   PASS  bench, coverage, gatesim (every entry from three random starts and from all ones)
-   PASS  mutants      2 of 2 items passed, 1527 s  (27 of 30 caught, 3 equivalent; control 16 of 20)
-   PASS  power, ir    (VDD and VSS fed at 336 and 294 points of 42 and 35 bump pads)
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pps_lane: build/signoff/pps_lane/report.json says PASS, but changed since: rtl/pps_ctx_queue.sv, rtl/pps_ctx_response.sv
+   SIGNOFF FAIL pps_slice-base (not signed off): 28 passed; failed: levels
+
+The lane's bench holds the rest of the slice as RTL, so the context
+partition's assertion change of section 3 made the lane's report stale,
+although the lane's own RTL, netlist and layout are unchanged. The lane was
+run again whole at ``c1abf44`` (SIGNOFF PASS in 26 minutes at 14 jobs, with
+the figures of section 2), and the top's fourth run, at the same commit and
+on the same layout, passed every check in 74 minutes:
+
+.. code-block:: text
+
+   pass  slack     setup/func/SS: 0.004334 ns (at least 0), u_ingress.flow_slot[2][5][4]$_DFFE_PP_/QN to u_ingress.queue[1][43]$_DFFE_PP_/D
+   pass  slack     hold/func/SS: 0.025191 ns (at least 0), u_regs.lane_idle_q[1]$_DFF_P_/QN to u_regs.lane_idle_q[3]$_DFF_P_/SI
+   pass  slack     hold/func/FF: 0.006709 ns (at least 0), u_ingress.queue[0][137]$_DFFE_PP_/QN to u_ingress.flow_slot[1][3][7]$_DFFE_PP_/SI
+   pass  slack     setup/shift/SS: 4.6391 ns (at least 0), scan_in[2] to u_lane0/scan_in[2]
+   pass  clocks    port_skew/func/SS/clk: 0.024602 ns (at most 0.04444), u_ingress.pl_ready$_DFF_P_/CLK at 0.5039, mean 0.4793; 0 of 225 port registers over
+   pass  clocks    port_skew/func/SS/reg_clk: 0.0021069 ns (at most 0.25), u_regport.hold_address[5]$_DFFE_PP_/CLK at 0.1495, mean 0.1517; 0 of 80 port registers over
+   pass  clocks    slew/func/TT: 25.451 ps (at most 60), u_ingress.queue[2][64]$_DFFE_PP_/CLK; 0 of 3837 pins over
+   pass  coverage  lines: 100 % (at least 90), 1290 of 1290 covered
+   pass  coverage  branches: 99.237 % (at least 90), 520 of 524 covered
+   pass  mutants   all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   pass  mutants   control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+   pass  power     total: 182.2 mW on the run test=workload, mode func, corner TT
+   pass  ir        drop/VDD: 1.6256 % (at most 2), 11.4 mV at u_ctx (143.802, 185.037)
+   pass  ir        drop/VSS: 1.8277 % (at most 2), 12.8 mV at u_lane0 (74.736, 311.553)
+   pass  drc       deck: ran 258 rules
+   pass  lvs       opens: 0 of 25355 nets open
+   pass  levels    pps_lane: build/signoff/pps_lane/report.json says PASS
+   pass  levels    pps_ctx: build/signoff/pps_ctx/report.json says PASS
+   SIGNOFF PASS pps_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every bench entry passed on the RTL and, from three random starts and from
+all ones, on the synthesized and the final netlists. The static drop on VDD
+reads 1.63% here against 1.08% in the earlier ``--only power,ir`` run on the
+same layout and feed points. That run's power came from its own activity
+window, and the whole run's from the workload of this bench, so the figures
+are not compared further. The four uncovered branches are the two of the
+lane listed in section 2 and two arms of the top's reset tree that only a
+reset during the first cycles after power-up can take.
+
+Of the slice's 30 mutants in the draw, 27 were caught and three proved
+equivalent. The control draw's survivors are listed in ``signoff/pps_slice.toml``
+runs' mutant tables (``build/signoff/pps_slice/mutants/mutants.csv``): an
+``in_flow_end`` of lane 0 lost at its input register, which only adds a save
+that nothing within the interface reads again, a flow-table count compare
+that only delays a flow's release from its lane, an event packing enable
+held open, a lane's drain count that counts idle cycles as beats, and a bit
+of the reset stretch counter. They stay survivors, with the control bar of
+70% met at 80%.
