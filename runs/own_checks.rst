@@ -239,8 +239,8 @@ placement estimates. The ``clock_gating_top`` pending row was removed.
 
 Every check was run again on the final netlists of the layouts built from
 commit ``0969134`` (lane run L5, context partition as in C3, top run R7),
-with the parasitics and reports of the whole sign-off runs recorded in
-``signoff_runs.rst``.
+and rebuilt identical at ``c1abf44``, with the parasitics and reports of the
+whole sign-off runs recorded in ``signoff_runs.rst`` (the top's fourth run).
 
 ========================== ======= ==================================================================
 Check                      Result  Figures
@@ -250,20 +250,25 @@ Check                      Result  Figures
 ``scan-sim-pps_slice``     PASS    all 25 chains through the partitions' netlists, the top's own of
                                    937, 938, 938 and 86 flops (the last on ``reg_clk``)
 ``xcheck`` (RTL)           PASS    29 outputs known after their resets, 9 accesses answered
-``xcheck-final``           PASS    29 outputs known for 1,016 cycles and more, 9 accesses answered
+``xcheck-final``           PASS    29 outputs known for 1,021 cycles, 9 accesses answered
 ``flat-timing``            PASS    between registers and macros: setup +3.6 ps (``func``, SS), hold
                                    +6.7 ps (FF), setup above +8,800 ps and hold +6.7 ps in ``shift``
 ``idle-power``             PASS    slice idle 2.80 mW of standard-cell power in the bench's idle window
-``targets``                FAIL    SLVT 2.9, 4.6, 15.4 and 5.0 %; gated flops 99.9, 99.9, 97.9 and
-                                   99.7 %; idle 5.6 % of 49.85 mW; IR sum VDD 2.74 %, VSS **3.07 %**
+``targets``                PASS    SLVT 2.9, 4.6, 15.4 and 5.0 %; gated flops 99.9, 99.9, 97.9 and
+                                   99.7 %; idle 5.6 % of 49.85 mW; IR sum VDD 2.30 %, VSS 2.49 %
 ========================== ======= ==================================================================
 
-The IR sum of ``targets`` read the top's first whole run, whose drop (2.07%
-on VDD, 2.41% on VSS) came from one feed point for each bump. With each bump
-as a 16 um pad over the straps under it, ``signoff run --only power,ir`` on
-the same layout gave 1.08% and 1.83%, which add to 1.75% and 2.50% with the
-lane's 0.67%. ``make targets`` must be run again on the top's second whole
-run, which was not finished when this record was written.
+The IR sum adds the top's drop to the larger of the partitions' drops on
+each rail. It missed on VSS (3.07 %) with the top's first whole run, which
+fed each bump at one point. With each bump landed as a 16 um pad on the
+straps under it, the top's fourth run gave 1.63 % on VDD and 1.83 % on VSS.
+
+.. code-block:: text
+
+   pass  IR sum VDD: top 1.63 % + partition 0.67 % (lane 0.67, context 0.21) = 2.30 % (at most 3 %)
+   pass  IR sum VSS: top 1.83 % + partition 0.67 % (lane 0.67, context 0.22) = 2.49 % (at most 3 %)
+   pass  idle power slice: 2.800 mW idle against 49.852 mW at full load, 5.6 % (at most 15 %)
+   PASS: 0 missed
 
 Flat timing reads the top's constraints in one session with every
 partition register in it. The port budgets follow the mean clock arrival of

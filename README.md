@@ -20,32 +20,31 @@ port cyan.
 
 Every level is at full size and has been built from RTL to GDS in one clean
 build folder, then run through a whole `signoff run` in both modes (`func`
-and `shift`). Both partitions are signed off (SIGNOFF PASS). The top's first
-whole run failed on gate-level runs, the static drop and the partitions'
-status, each since mended, and its mutants stood at 24 of 30. Its second
-whole run passed gate-level runs, the drop, mutants (27 of 30) and every
-timing check, but its DRC, LVS and the partitions' status were still running
-when these figures were written, so the slice is not signed off yet. The RTL is frozen at commit `dd2edae`. Figures come from
-one build of the layouts (partitions from commit `b28d55d`, the top from
-`7b3dc63`, whose layout inputs are those of the head; the feed points of
-`8ce26ea` change the drop analysis, not the layout) and the runs named in
-each row; figures at placement rest on ideal clocks and are estimates.
+and `shift`). Every level is signed off: SIGNOFF PASS for `pps_lane`,
+`pps_ctx` and `pps_slice`, the top's with the partitions' reports current,
+and the project's own checks pass (`make targets`, `make flat-timing`,
+`make idle-power`, the scan and four-state runs). The RTL is frozen at
+commit `dd2edae`. Figures come from one build of the layouts (partitions
+from commit `b28d55d`, the top from `7b3dc63`, whose layout inputs are those
+of the head, rebuilt identical at `c1abf44`) and from the whole sign-off runs
+on the inputs of commit `c1abf44`, named in each row; figures at placement
+rest on ideal clocks and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lane, whole sign-off | SIGNOFF PASS | PASS: setup +39.1 ps, hold +7.7 ps, IR 0.67%, 33.5 mW | `runs/signoff_runs.rst` |
 | Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +20.4 ps, hold +7.1 ps, IR 0.22%, 36.2 mW | `runs/signoff_runs.rst` |
-| Top, whole sign-off | SIGNOFF PASS | first run FAIL (gatesim, IR, levels; mutants open), each mended since, with DRC and LVS clean; the second run, at `7e722c0`, had passed every check but DRC, LVS and the partitions' status, which were still running | `runs/signoff_runs.rst` |
+| Top, whole sign-off | SIGNOFF PASS | PASS: setup +4.3 ps, hold +6.7 ps, IR 1.63% VDD and 1.83% VSS, 182.2 mW (fourth run; the third failed on a stale lane report) | `runs/signoff_runs.rst` |
 | Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off bench, `+test=workload` |
 | Throughput, bursts of 128 events a lane | at least 16.0 bytes a cycle | 16.000 | `+test=event_burst` |
 | Grammar loop at placement | +60 ps or better | +114.8 ps (+40.0 ps after routing) | `runs/review_runs.rst` |
 | Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
 | Context utilization | 46% | 46.3% | `runs/partition_place.rst` |
 | Channels | 12 um or less | 12.0 um widest | `make check-floorplan-pps_slice` |
-| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top run passed | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, top 27 and 16 (second run) | sign-off mutants |
-| Static drop, top | 2% a rail | 1.08% VDD, 1.83% VSS (`--only power,ir`; the second whole run's ir check passed) | `runs/signoff_runs.rst` |
-| Static drop, levels added | 3% a rail | 2.74% VDD and 3.07% VSS on the first top run's drop; 1.08 + 0.67 and 1.83 + 0.67 with the bump pads | `make targets` |
+| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top 100% and 99.2% | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, top 27 and 16 | sign-off mutants |
+| Static drop, top | 2% a rail | 1.63% VDD, 1.83% VSS | sign-off ir, `runs/signoff_runs.rst` |
+| Static drop, levels added | 3% a rail | 2.30% VDD, 2.49% VSS (top and the larger partition drop) | `make targets` |
 | SLVT share | 35% or less | lane 2.9%, context 4.6%, top 15.4%, slice 5.0% | `make targets` |
 | Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | `make targets` |
 | Idle power | 15% of full load or less | 5.6% (2.80 mW against 49.85 mW) | `make idle-power`, `make targets` |
