@@ -154,19 +154,38 @@ on the same layout, passed every check in 74 minutes:
 
 Every bench entry passed on the RTL and, from three random starts and from
 all ones, on the synthesized and the final netlists. The static drop on VDD
-reads 1.63% here against 1.08% in the earlier ``--only power,ir`` run on the
-same layout and feed points. That run's power came from its own activity
-window, and the whole run's from the workload of this bench, so the figures
-are not compared further. The four uncovered branches are the two of the
-lane listed in section 2 and two arms of the top's reset tree that only a
-reset during the first cycles after power-up can take.
+reads 1.63% here, at the context partition, against 1.08% in the earlier
+``--only power,ir`` run on the same layout and feed points. That run was made
+while the context partition's own run was being repeated, so the partition
+counted only its Liberty and macro power (146 mW for the slice against
+182.2 mW here), as the run's note said. The four uncovered branches are the two of the
+lane listed in section 2 and the ``test_mode`` arms of the top's two reset
+selects, which pass ``rst_n`` and ``reg_rst_n`` around their synchronizers
+in test mode and which the functional bench never takes.
 
-Of the slice's 30 mutants in the draw, 27 were caught and three proved
-equivalent. The control draw's survivors are listed in ``signoff/pps_slice.toml``
-runs' mutant tables (``build/signoff/pps_slice/mutants/mutants.csv``): an
-``in_flow_end`` of lane 0 lost at its input register, which only adds a save
-that nothing within the interface reads again, a flow-table count compare
-that only delays a flow's release from its lane, an event packing enable
-held open, a lane's drain count that counts idle cycles as beats, and a bit
-of the reset stretch counter. They stay survivors, with the control bar of
-70% met at 80%.
+Of the 30 mutants of the slice's whole draw, 27 were caught and three
+survived: two that only hold a clock gate open (the top's root gate enable
+with its reset terms inverted, and lane 3's root gate forced into test
+enable), and lane 0's ``in_flow_end`` lost at its input register, which only
+adds a save of a closed flow that nothing within the interface reads again.
+The control draw caught 16 of 20, with two proved equivalent and these four
+survivors:
+
+============ ================================================================ ==========================
+Mutant       Change                                                           Seen at the pins
+============ ================================================================ ==========================
+91           a flow leaves its lane's table at its first retire, while more   yes, not caught yet
+             of its packets are in flight there
+93           the event packing register loads in every cycle                  no, it is written only
+                                                                              with its valid
+94           lane 1's scan drain counter reloads in every cycle               no, it only keeps the
+                                                                              scan core's clock on
+107          the reset stretch runs 5, 4, 1 instead of 5 to 1                 no, release stays within
+                                                                              the specified 8 cycles
+============ ================================================================ ==========================
+
+Mutant 91 sends a flow's next packet to another lane while its earlier
+packets are still in flight, so that packet can start from a stale context.
+No bench run holds a flow with several packets in flight on a lane that also
+carries a second flow, so the bench misses it, and it is listed as a
+weakness of the bench.
