@@ -52,7 +52,19 @@ rest on ideal clocks and are estimates.
 | Scan shift through every chain | every chain intact | PASS at every level on the final netlists | `make scan-sim-LEVEL` |
 | Four-state reset check | no control output unknown | PASS on the RTL and the final netlists | `make xcheck`, `make xcheck-final` |
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures; none is open at
+present. The following gaps are known and not yet closed:
+
+- No bench run pulses `rst_n` low for fewer than about four edges of `clk`.
+- The slice's control mutant 91, a flow that leaves its lane's table at its
+  first retire, survives, because no run keeps several packets of one flow
+  in flight on a lane that carries a second flow (`runs/signoff_runs.rst`,
+  section 4). The control draw passes at 16 of 20.
+- Flat timing judges the paths between registers and macros. Port paths are
+  left to each level's own sign-off run (`runs/own_checks.rst`, section 6).
+- Global routing of the context partition and of the top ends with one gcell
+  edge one track over its adjusted capacity, with free tracks on it.
+  Detailed routing and DRC are clean.
 
 The RTL was frozen at commit `dd2edae`, once the runs above had called for
 their last changes and coverage passed at every level. From here an RTL
