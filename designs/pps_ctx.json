@@ -66,7 +66,7 @@
       "+test=reg_reset",
       "+test=flow_reuse,egress_edges",
       "+test=lane_move",
-      "+test=swap",
+      "+test=swap,flow_affinity",
       "+test=power_up,five_flows,long_packets,ctx_sweep",
       "+test=dense",
       "+test=stale_copy,save_overtake,event_burst,event_burst_flows,answered_reset,disable_mid_packet"

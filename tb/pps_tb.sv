@@ -3213,6 +3213,153 @@ module pps_tb;
     note($sformatf("B from %0d to %0d bytes behind A1 of 4, 10 and 16 bytes", b_first, b_last));
   endtask
 
+  // --------------------------------------------------------------- flow affinity while packets are in flight
+
+  // Packets of one flow, the first without events. Each packet but the last
+  // ends inside a token that the next one completes.
+  function automatic void affinity_chain(int slot, int lengths [$], ref pps_ref_packet chain [$],
+                                         ref pps_ref_context contexts [$], ref int counts [$]);
+    pps_ref_context context_now = null;
+    logic [63:0]    events [$];
+    int             token = 0;
+    int             split = 0;
+    int             rest  = 0;
+    int             length;
+
+    chain.delete();
+    contexts.delete();
+    counts.delete();
+    foreach (lengths[step]) begin
+      pps_ref_packet packet = make_packet(slot, step == 0, 1'b0);
+
+      length = lengths[step];
+      fill_sparse(packet, length, step == 0 ? 0 : 8);
+      for (int k = 0; k < rest && k < length; k++) begin
+        packet.payload[k] = tables.token_byte[token][split + k];
+      end
+      rest = 0;
+      if (step + 1 < lengths.size()) begin
+        token = random.range(0, tables.tokens - 1);
+        split = random.range(1, tables.token_length[token] - 1);
+        for (int k = 0; k < split; k++) begin
+          packet.payload[length - split + k] = tables.token_byte[token][k];
+        end
+        rest = tables.token_length[token] - split;
+      end
+      context_now = events_from(context_now, packet, events);
+      chain.push_back(packet);
+      contexts.push_back(context_now);
+      counts.push_back(events.size());
+    end
+  endfunction
+
+  // Flow A shares lane n with a one-beat flow B, and every other lane holds
+  // one one-beat flow. rs_ready is held low, so every flow with an event
+  // stays in flight. A1 has no event and retires, while A2 and A3 are still
+  // queued behind B. A4 and A5 arrive after a delay swept over the trials
+  // and must follow A to lane n. A flow that left the table early would send
+  // A4 to the lane that started a packet longest ago, where it loads A1's
+  // saved context and its events pass A2's and A3's on rs_data.
+  task automatic test_flow_affinity();
+    int delays [6] = '{8, 24, 48, 96, 160, 320};
+
+    cycle_limit = 200000;
+    tables.randomize_tables(random, '{8'h41, 8'h42, 8'h43, 8'h44, 8'h45, 8'h46, 8'h47, 8'h48}, 0, 40, 25, 70);
+    write_tables();
+    set_control(1'b1, 1'b1);
+
+    foreach (delays[trial]) begin
+      int             slot = 600 + 17 * trial;
+      int             lane;
+      int             seen_lane;
+      int             mark;
+      int             lanes [$];
+      int             counts [$];
+      bit             found = 1'b0;
+      string          what = $sformatf("flow affinity trial %0d, A4 %0d cycles after A3", trial, delays[trial]);
+      pps_ref_packet  chain [$];
+      pps_ref_context contexts [$];
+      pps_ref_packet  batch [$];
+      logic [63:0]    expected [$];
+      logic [63:0]    stale [$];
+      logic [63:0]    fresh [$];
+      logic [63:0]    seen [$];
+      logic [63:0]    events [$];
+      logic [63:0]    flow_events [$];
+
+      // A4 from A1's context, or from none, gives other events than from A3's
+      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+        affinity_chain(slot, '{random.range(40, 64), random.range(24, 160), random.range(24, 64),
+                               random.range(24, 64), random.range(24, 64)}, chain, contexts, counts);
+        void'(events_from(contexts[2], chain[3], expected));
+        void'(events_from(contexts[0], chain[3], stale));
+        fresh_events(chain[3], fresh);
+        found = counts[0] == 0 && counts[1] + counts[2] >= 4 && counts[3] > 0 && counts[4] > 0 &&
+                contexts[0].state != contexts[2].state &&
+                !same_events(expected, stale) && !same_events(expected, fresh);
+      end
+      if (!found) begin
+        fail($sformatf("bench: %s found no flow whose A4 shows the context", what));
+        continue;
+      end
+      for (int step = 1; step < 5; step++) begin
+        void'(events_from(contexts[step - 1], chain[step], events));
+        foreach (events[k]) flow_events.push_back(events[k]);
+      end
+
+      // A1, three single-beat flows, B, A2 and A3 back to back
+      batch.push_back(chain[0]);
+      for (int k = 0; k < 4; k++) begin
+        batch.push_back(make_filler(16));
+      end
+      batch.push_back(chain[1]);
+      batch.push_back(chain[2]);
+      predict_lanes(batch, lanes);
+      lane = lanes[0];
+      if (lanes[4] != lane) begin
+        fail($sformatf("bench: %s: B goes to lane %0d, not to A's lane %0d", what, lanes[4], lane));
+      end
+
+      mark = seen_count(slot);
+      rs_hold_low = 1'b1;
+      foreach (batch[k]) begin
+        send(batch[k]);
+      end
+      wait_sent();
+      wait_cycles(delays[trial]);
+      send(chain[3]);
+      wait_sent();
+      wait_cycles(64);
+      send(chain[4]);
+      wait_sent();
+      started_on(lane);
+      wait_cycles(200);
+      drain(what);
+
+      for (int k = 1; k < batch.size(); k++) begin
+        if (!board.packet_lane.exists(batch[k].id) || board.packet_lane[batch[k].id] != lanes[k]) begin
+          miss($sformatf("%s: packet %0d of the batch ran on %s, the dispatch rule gives lane %0d", what, k,
+                         lane_text(board.packet_lane.exists(batch[k].id) ? board.packet_lane[batch[k].id] : -1),
+                         lanes[k]));
+        end
+      end
+      for (int step = 1; step < 5; step++) begin
+        seen_lane = board.packet_lane.exists(chain[step].id) ? board.packet_lane[chain[step].id] : -1;
+        if (seen_lane != lane) begin
+          miss($sformatf("%s: A%0d ran on %s while A had packets in flight on lane %0d", what, step + 1,
+                         lane_text(seen_lane), lane));
+        end
+      end
+
+      // The scoreboard reports each event, this the flow as a whole
+      seen_since(slot, mark, seen);
+      if (!same_results(seen, flow_events)) begin
+        miss($sformatf("%s: A gave %s, the reference gives %s", what, events_text(seen, 6), events_text(flow_events, 6)));
+      end
+      note($sformatf("%s: lane %0d, %0d events of A", what, lane, seen.size()));
+    end
+  endtask
+
   // --------------------------------------------------------------- event bursts at full rate
 
   localparam int BURST_PACKETS = 8;
@@ -4189,6 +4336,7 @@ module pps_tb;
       "ctx_sweep":          test_ctx_sweep();
       "stale_copy":         test_stale_copy();
       "save_overtake":      test_save_overtake();
+      "flow_affinity":      test_flow_affinity();
       "event_burst":        test_event_burst();
       "event_burst_flows":  test_event_burst_flows();
       "answered_reset":     test_answered_reset();
