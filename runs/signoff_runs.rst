@@ -174,8 +174,8 @@ survivors:
 ============ ================================================================ ==========================
 Mutant       Change                                                           Seen at the pins
 ============ ================================================================ ==========================
-91           a flow leaves its lane's table at its first retire, while more   yes, not caught yet
-             of its packets are in flight there
+91           lane 3's flow-table entry 3 is freed at its flow's first retire, yes, not caught yet
+             while more of its packets are in flight there
 93           the event packing register loads in every cycle                  no, it is written only
                                                                               with its valid
 94           lane 1's scan drain counter reloads in every cycle               no, it only keeps the
@@ -186,6 +186,28 @@ Mutant       Change                                                           Se
 
 Mutant 91 sends a flow's next packet to another lane while its earlier
 packets are still in flight, so that packet can start from a stale context.
-No bench run holds a flow with several packets in flight on a lane that also
-carries a second flow, so the bench misses it, and it is listed as a
-weakness of the bench.
+The ``flow_affinity`` run was added for it: a flow A shares a lane with a
+second flow, A's first packet retires while two more are in flight behind
+the other flow, and A's fourth and fifth packets must follow A to its lane
+with the events of the reference model. The run fails on a copy of the RTL
+in which every entry of every lane's table is freed at its flow's first
+retire, on seeds 1 to 6, and passes on the RTL on seeds 1 to 8. The draw's
+mutant, read from the mutated netlist, changes only entry 3 of lane 3, and
+the run puts A in entry 0 or 1 of its lane, so mutant 91 still survived the
+runs of section 5. A sweep of A over every entry of every lane's table is
+the next change to the bench.
+
+5. Runs with the flow_affinity run
+==================================
+
+The bench's new run changes the files that every level's bench reads, so
+each level was run whole again at commit ``64c3c8c`` on the same layouts.
+All three passed with the figures given above. The lane and the context
+partition ran side by side at 7 jobs each (35 and 32 minutes), the top then at
+14 jobs (58 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_lane-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pps_ctx: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pps_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

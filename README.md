@@ -27,8 +27,8 @@ and the project's own checks pass (`make targets`, `make flat-timing`,
 commit `dd2edae`. Figures come from one build of the layouts (partitions
 from commit `b28d55d`, the top from `7b3dc63`, whose layout inputs are those
 of the head, rebuilt identical at `c1abf44`) and from the whole sign-off runs
-on the inputs of commit `c1abf44`, named in each row; figures at placement
-rest on ideal clocks and are estimates.
+of commit `64c3c8c`, whose bench has the `flow_affinity` run, named in each
+row; figures at placement rest on ideal clocks and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,10 +56,11 @@ Open items stand in `signoff/pending` with their figures; none is open at
 present. The following gaps are known and not yet closed:
 
 - No bench run pulses `rst_n` low for fewer than about four edges of `clk`.
-- The slice's control mutant 91, a flow that leaves its lane's table at its
-  first retire, survives, because no run keeps several packets of one flow
-  in flight on a lane that carries a second flow (`runs/signoff_runs.rst`,
-  section 4). The control draw passes at 16 of 20.
+- The slice's control mutant 91 frees entry 3 of lane 3's flow table at its
+  flow's first retire. The `flow_affinity` run catches the same fault when
+  every entry of every lane has it, but puts its flow in entry 0 or 1, so
+  the mutant survives until the run sweeps every entry (`runs/signoff_runs.rst`, section 4). The
+  control draw passes at 16 of 20.
 - Flat timing judges the paths between registers and macros. Port paths are
   left to each level's own sign-off run (`runs/own_checks.rst`, section 6).
 - Global routing of the context partition and of the top ends with one gcell
