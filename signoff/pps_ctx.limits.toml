@@ -24,3 +24,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline: the context partition at 46% utilization, the same for both revisions
+[[goal]]
+figure = "die_area_um2"
+min    = 33273
+max    = 33946

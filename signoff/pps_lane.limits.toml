@@ -24,3 +24,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline: the lane at 43% utilization, near 1.3:1, the same for both revisions
+[[goal]]
+figure = "die_area_um2"
+min    = 12948
+max    = 13209

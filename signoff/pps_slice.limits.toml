@@ -54,3 +54,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min    = 16.0
+
+# Outline: the slice die from the partition outlines and channels of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+min    = 104591
+max    = 106704
