@@ -128,6 +128,14 @@ E1     the synchronizer output is low after this edge
 E2     the edge after E1, ``core_reset`` is set and the core reset takes effect
 ====== ==================================================================================
 
+The shortest reset pulse is one period of ``clk``. A low level of ``rst_n``
+that spans a rising edge of ``clk`` by the synchronizer's setup and hold
+times is sampled at that edge, which becomes E0, and gives the whole reset
+below, however soon ``rst_n`` rises again. A shorter pulse can fall between
+two edges and then has no effect. A pulse sampled at one edge only holds the
+synchronizer output low for one cycle, and the reset copies are stretched as
+given below, so the release bound is the same as for a long pulse.
+
 After E2, ``pl_ready`` and ``rs_valid`` are 0 and no register access completes
 in the core, so no transfer takes place on the payload or result port after
 E2. A beat transferred at E0, E1 or E2 belongs to no packet. It is dropped
