@@ -280,16 +280,21 @@ Address            Name           Access     Contents
 0x100 + 4t + 2     TOKEN_LEN[t]   RW*        bits 3:0 length, 2 to 8 enable the token, any other value disables it
 0x100 + 4t + 3                    reserved
 0x200 + 2i         FOLLOW[i]      RW*        bit j set when state j may follow state i
-0x200 + 2i + 1     FOLLOW_HI[i]   reserved   follow bits 35:32 of state i in the class-run revision
+0x200 + 2i + 1     FOLLOW_HI[i]   RW*        bits 3:0 follow bits 35:32 of state i, class-run revision
 0x300 + j          STATE[j]       RW*        bits 4:0 token[j], bit 8 start[j], bit 9 report[j]
-0x400 to 0x40F     CLASS          reserved   class-run token definitions in the class-run revision
+0x400 + 4c         CLASS_R0[c]    RW*        class-run token c range 0, class-run revision
+0x400 + 4c + 1     CLASS_R1[c]    RW*        class-run token c range 1, class-run revision
+0x400 + 4c + 2     CLASS_LEN[c]   RW*        class-run token c run lengths, class-run revision
+0x400 + 4c + 3                    reserved
 ================== ============== ========== ==========================================================
 
 The indices run over t = 0 to TOKENS-1 and i, j = 0 to 31 in the base
-revision. Token slots from TOKENS to 31 are reserved. In the class-run
-revision FOLLOW, FOLLOW_HI and STATE also cover states 32 to 35 (0x240 to
-0x247 and 0x320 to 0x323). These addresses, FOLLOW_HI and CLASS are reserved
-in the base revision.
+revision. Token slots from TOKENS to 31 are reserved. FOLLOW_HI, CLASS_R0,
+CLASS_R1, CLASS_LEN and the addresses of states 32 to 35 are reserved in the
+base revision. In the class-run revision i and j run from 0 to 35, so FOLLOW
+and FOLLOW_HI reach 0x247 and STATE reaches 0x323, and c runs from 0 to 3
+(0x400 to 0x40F). ``TOKENS`` is then at most 28, and the token slots 28 to 31
+stay reserved, because indices 28 to 31 name the class-run tokens.
 
 The control and status fields have the following meaning.
 
@@ -302,6 +307,27 @@ STATUS bit 0          busy, a packet is in flight, a lane is not idle or the con
 STATUS bit 4+N        lane N holds a packet that has not retired
 STATUS bits 15:8      packets accepted and not yet retired, 0 to 192 (48 a lane)
 ===================== ========================================================================
+
+The class-run registers have the following fields, with r = 0 or 1.
+
+===================== ========================================================================
+Field                 Meaning
+===================== ========================================================================
+FOLLOW_HI bits 3:0    bit j - 32 set when state j (32 to 35) may follow state i
+CLASS_Rr bits 7:0     low bound of range r
+CLASS_Rr bits 15:8    high bound of range r
+CLASS_Rr bit 16       1 enables range r
+CLASS_LEN bits 5:0    minimum run length
+CLASS_LEN bits 13:8   maximum run length
+===================== ========================================================================
+
+A byte b lies in range r when the range is enabled and low <= b <= high, all
+taken as unsigned numbers, so a range whose low bound is above its high bound
+holds no byte. Class-run token c is enabled when at least one of its ranges
+is enabled and 2 <= minimum <= maximum. Any other setting disables it, and
+a disabled class-run token is never accepted. The class-run tokens, their
+runs and their selection are given in the Hailstone-PPS Specification,
+Section 13.
 
 Accesses follow these rules.
 
@@ -356,7 +382,7 @@ Bits    Field          Contents
 91:36   history        the last 7 stream bytes, byte k (k = 0 most recent) in bits 36+8k+7:36+8k
 94:92   count          number of valid history bytes, 0 to 7
 98:95   gap            bytes since the last accepted token's last byte, saturated at 8
-122:99  run counters   4 counters of 6 bits in the class-run revision, 0 in the base revision
+122:99  run counters   run counter c in bits 99+6c+5:99+6c, 0 in the base revision
 127:123 spare          0
 ======= ============== ======================================================================
 

@@ -655,26 +655,306 @@ the rate is at most 4P / (P - 2,048) bytes a cycle. This gives 8 for
 13. Class-run revision
 ======================
 
-The class-run revision adds four class-run tokens. Each matches a run of bytes
-that lie within up to two byte ranges, with a minimum and a maximum length.
-The grammar grows from 32 to 36 states, and the run counters take bits 122:99
-of the context word, 4 counters of 6 bits. The register addresses and context
-bits that it uses are reserved in the base revision. They are FOLLOW_HI, the
-FOLLOW and STATE entries of states 32 to 35, CLASS at 0x400 to 0x40F and the
-run counter field. ID reads 0x5053_0002. The token format still awaits the
+The class-run revision adds four class-run tokens to each lane. A class-run
+token matches a run of bytes that all lie within up to two byte ranges, and
+its length must be between a minimum and a maximum. The grammar grows from 32
+to 36 states, and every flow context keeps one run counter for each class-run
+token. The registers, context bits and event fields that the revision uses
+are reserved in the base revision, and its ID value is given in the
+Hailstone-PPS Interface, Section 4. The token format still awaits the
 customer's approval, so the base revision ships without class-run tokens, and
 both revisions are delivered.
 
-The class-run tokens take token indices in the same 5-bit field as the literal
-tokens. Together they must number at most 32, which limits ``TOKENS`` to 28 in
-that revision.
+The revision is an RTL and testbench patch applied to a copy of the design.
+The lane is implemented again inside the frozen outline, macros and pins, the
+context partition is reused and the top is routed again. Both revisions sign
+off on the same outlines and pin placement, and the run records give the lane
+utilization and the grammar loop's worst slack of each.
 
-The revision adds about 8% to each lane, on the grammar loop. It is applied as
-an RTL and testbench patch to a copy of the design. The lane is implemented
-again inside the frozen outline, macros and pins, the context partition is
-reused and the top is routed again. Both revisions sign off on the same
-outlines and pin placement, and the run records give the lane utilization and
-the grammar loop's worst slack of each.
+While no class-run token is enabled, no run is a candidate and every byte
+sets the run counters to 0, so the selection, the grammar, the events and the
+saved contexts are those of the base revision.
+
+13.1 Class-run tokens
+---------------------
+
+Class-run token c, for c = 0 to 3, has token index 28 + c. The class-run
+tokens share the 5-bit token field of the STATE entries and of the event with
+the literal tokens, which keep indices 0 to TOKENS-1. Together they must
+number at most 32, so ``TOKENS`` is at most 28 in this revision, and the
+indices from ``TOKENS`` to 27 are never accepted. The class-run tokens are
+programmed through the CLASS registers, and the TOKEN entries of indices 28
+to 31 stay reserved.
+
+A class-run token has two byte ranges, each with a low bound, a high bound
+and an enable, and a minimum and a maximum run length. A byte belongs to
+class c when token c is enabled and the byte lies in one of its enabled
+ranges. The encoding and the rule that enables a token are given with the
+registers in the Hailstone-PPS Interface, Section 4. The run lengths are 6-bit
+fields, so the largest maximum is 63, the largest count that a run counter
+holds. The minimum is at least 2, so that every accepted token is at least 2
+bytes long, as a literal token is (Section 13.3).
+
+13.2 Runs
+---------
+
+Each flow keeps one counter for each class-run token. Counter c holds the
+number of bytes in the current run of class c, counted only over bytes that
+lie after the last byte of the last accepted token. Runs are taken byte by
+byte in stream order, together with the selection of Section 13.3. At each
+byte p of a flow the following steps are applied in order.
+
+1. Counter c is incremented if byte p belongs to class c and is set to 0 if
+   it does not.
+2. The run of class c ends at p if counter c is not 0 and at least one of
+   these holds: the counter is at or above the maximum, byte p + 1 of the
+   flow does not belong to class c, or p is the last byte of a packet with
+   ``pl_flow_end``.
+3. A run of an enabled token that ends at p with a count of at least the
+   minimum is a candidate at p, and its length is the count. A shorter run
+   makes no token.
+4. The selection of Section 13.3 is made at p. If it accepts a token, every
+   counter is set to 0.
+5. Once the decision at p is made, a counter at or above the maximum is set
+   to 0 whether or not its run was accepted, and the next byte of the class
+   starts a new run.
+
+The cases in which a run ends are summarized below.
+
+================================================ ==================================================================
+Run meets                                        Outcome
+================================================ ==================================================================
+a byte outside its ranges                        the run ends at the byte before it, with a token if it is long
+                                                 enough and wins the selection
+its maximum                                      the run ends at the byte where the count reaches the maximum, and
+                                                 the next byte of the class starts a new run
+the end of a packet without ``pl_flow_end``      the run goes on, and its count is carried to the flow's next packet
+the end of a packet with ``pl_flow_end``         the run ends at the flow's last byte, with a token if it is long
+                                                 enough and wins the selection
+a token accepted at one of its bytes             the run ends without a token, and counting starts again at the
+                                                 next byte
+================================================ ==================================================================
+
+The byte after the last byte of a packet without ``pl_flow_end`` is the first
+byte of the flow's next packet, which the lane does not hold when it scans the
+packet. The decision whether a run ends at the last byte is therefore left
+open, also for a run that reaches its maximum there, because a longer run of
+another class may still end at the same byte. The counters are saved with the
+context, or carried to the next packet in the lane, with these runs still
+counted. The open decision is made in the first scan beat of the flow's next
+packet, from the counters and that packet's first byte, before the packet's
+own bytes are taken. A literal token that ends at the last byte is decided in
+its own packet, because literal tokens are taken first (Section 13.3). When
+it is accepted it sets every counter to 0, and no decision is left open.
+
+A packet with ``pl_flow_new`` starts from the initial context, whose counters
+are 0. If the slot still had an open flow, that flow ends at this packet, and
+the decisions left open at its last byte are not made, so its runs make no
+token. The same holds for a flow that loses its next packet to a core reset.
+
+13.3 Selection
+--------------
+
+Class-run tokens and literal tokens form one token stream, and accepted tokens
+never overlap, as in the base revision (Hailstone-PPS Interface, Section 6.2).
+Positions are taken in stream order. Let e be the last byte of the last
+accepted token of either kind. The rule at position p is the following.
+
+1. If literal tokens match at p and start after e, the longest is accepted,
+   and on a tie the one with the lowest index.
+2. Otherwise, if runs are candidates at p, the longest is accepted, and on a
+   tie the one with the lowest c.
+3. If a token was accepted, e becomes p.
+
+A run counts only bytes after e, so every run candidate starts after e. A
+literal token is taken before a run that ends at the same byte because the
+literal decision at the last byte of a packet must be made without the next
+packet's first byte. The same order applies inside a packet, so that packet
+boundaries do not change the result. A literal token that ends inside a run,
+or at its last byte, cuts the run, and the run's bytes up to the literal token
+make no token. Runs of classes whose ranges overlap are selected under the
+same rule, so a run that ends first cuts a longer run of another class that
+is still going on. Two runs that end at the same byte cannot both be accepted,
+since they share that byte. After a run is accepted, a run of another class
+that ends later in the same beat counts only the bytes after it, and it is
+accepted if that count reaches its minimum. The gap field of the context counts
+the bytes after e whichever kind of token was accepted last.
+
+Every accepted token is at least 2 bytes long and tokens do not overlap, so at
+most two tokens end in a scan beat, and the grammar applies both in one cycle
+as in the base revision. The first scan beat of a packet that continues a
+flow is the exception, because it also takes the decisions left open at the
+previous packet's last byte. A class-run token accepted there, followed by
+tokens that end at bytes 1 and 3 of the packet, would make three tokens in the
+beat. In that case the token that ends at byte 3 is not accepted, and the
+selection goes on as if it had not matched, so it makes no event and is not
+unexpected. This is the only case in which the packet boundaries of a flow
+change its token stream, and it is a known weakness of the revision.
+
+The events of a flow follow the stream order of their tokens' last bytes. A
+class-run token that ends at the last byte of a packet without
+``pl_flow_end`` is reported with the flow's next packet, as its first event,
+before the events of that packet's own bytes. The order between events of
+different flows is free, as in the base revision.
+
+13.4 Grammar
+------------
+
+The grammar state S has 36 bits. The next state for an accepted token t,
+literal or class-run, is formed as in the Hailstone-PPS Interface, Section
+6.3, with i and j taken over 0 to 35.
+
+.. code-block:: text
+
+   next[j] = (token[j] == t) & (start[j] | OR over i = 0 to 35 of (S[i] & follow[i][j]))
+
+FOLLOW[i] gives follow[i][j] for j = 0 to 31 and FOLLOW_HI[i] gives it for
+j = 32 to 35, for every state i from 0 to 35. STATE[j] gives token[j],
+start[j] and report[j] for j = 0 to 35. States 32 to 35 are ordinary states.
+Any token can enter them, literal or class-run, and a class-run token can
+enter any state. A token is expected if next is not 0. It makes a type 0
+event when an entered state has its report bit set, and the event holds the
+lowest such state, 0 to 35. An
+unexpected class-run token leaves S unchanged and makes a type 1 event when
+the lane's copy of CONTROL.unexpected_en is 1, as a literal token does.
+
+The loop keeps the form of Section 5.2. Two rounds of a 36-way AND-OR, the
+keep test and the context-load mux are applied in one cycle. The state
+register and its fanout copy grow to 36 bits, and the context-load mux takes
+bits 35:0 of the context word. A decision left open at the previous packet's
+last byte becomes one of the beat's two picks, so it adds no round.
+
+13.5 Registers and reset
+------------------------
+
+The revision uses FOLLOW_HI, the FOLLOW and STATE entries of states 32 to 35,
+and the CLASS registers (CLASS_R0, CLASS_R1 and CLASS_LEN), at the addresses
+and with the fields given in the Hailstone-PPS Interface, Section 4. They are table registers. A write to them
+is accepted only while CONTROL.enable is 0 and STATUS.busy is 0, and it meets
+no packet (Hailstone-PPS Interface, Section 7.3). Reads are answered from lane
+0.
+
+These registers are configuration, like the token and state tables. They are
+undefined after power-up, a core reset leaves them as they are, and they must
+be written before enable is set. A program for the base revision runs on the
+class-run revision unchanged once it also writes 0 to the CLASS registers,
+to FOLLOW_HI and to the FOLLOW and STATE entries of states 32 to 35. This disables every
+class-run token and leaves states 32 to 35 unreachable.
+
+The run counters are flow state. A core reset drops the counters of the
+packets in flight in a lane, together with those packets, and the counters
+in the context store survive with their contexts (Hailstone-PPS Interface,
+Section 7.7). A register port reset changes neither the counters nor the
+class-run registers. A class-run token can be rewritten while flows are open
+between their packets. A counter saved under the old setting is then taken
+with the new one, and the decisions left open at the previous packet's last
+byte are made with the new setting. A run whose count is at or above the new
+maximum therefore ends there, and its length can exceed that maximum.
+
+13.6 Context and events
+-----------------------
+
+Counter c is kept in bits 99+6c+5 to 99+6c of the context word (Hailstone-PPS
+Interface, Section 5.2). The lane saves the counters with the rest of the
+context at the end of every packet without ``pl_flow_end``. The saved value is
+the count after the packet's last byte, with the runs whose decision is left
+open at that byte still counted, so a saved counter can hold its maximum. A
+counter is 0 when a token was accepted at the last byte. A packet takes the
+counters from the loaded context, from the lane's copy or carried over in the
+scan core, by the rules of Section 5.3, and a packet with ``pl_flow_new``
+starts with every counter at 0. The base revision writes 0 to the counter
+bits and ignores them on a load.
+
+The event of a class-run token has the format of the Hailstone-PPS Interface,
+Section 5.1, with the fields below. Every field that the table does not name
+is as for a literal token.
+
+======= ========= ==========================================================================
+Bits    Field     Contents for class-run token c
+======= ========= ==========================================================================
+48:44   token     28 + c
+43:38   state     lowest reported entered state, 0 to 35 (type 0), 63 (type 1)
+37:24   offset    offset of the run's last byte in the packet that reports the token, 16,383
+                  (0x3FFF) when that byte is the last byte of the flow's previous packet
+23:6    (none)    0
+5:0     length    the run length, 2 to 63
+======= ========= ==========================================================================
+
+A packet holds at most 16,383 bytes, so no byte of the reporting packet has
+offset 16,383. Events of literal tokens keep bits 5:0 at 0, and their state
+field can also hold states 32 to 35.
+
+13.7 Implementation
+-------------------
+
+A run that ends at byte 3 of a scan beat is decided with byte 0 of the next
+beat. The lane therefore passes every scan beat to the scan core together
+with the next byte of its packet, and the read stage holds the last beat of a
+buffer word until it has read the packet's next word. The last beat of a
+packet carries no next byte. A packet enters the buffer at up to 16 bytes a
+cycle and is scanned at 4, so a beat waits only when the lane has caught up
+with a packet that is still arriving. The wait costs latency only, since the
+lane would wait for that word one cycle later in any case. If the hold
+takes a pipeline stage, SCAN_LATENCY grows from 6 to 7, which is within the
+bound of 8 in Section 5.3.
+
+The grammar loop grows from 32 to 36 states. Each next-state bit has an
+AND-OR over 36 states instead of 32, and each state bit drives 36 columns of
+the follow matrix instead of 32. That is at most one more gate level in each
+of the two rounds and an eighth more load on each state bit, which the 60 ps
+kept at placement in the base revision (Section 5.2) is meant to cover. The
+base lane closed the loop at placement with +114.8 ps in run L5. The select
+stage gains 80 byte comparators (4 tokens, 2 ranges of two bounds, 5 bytes
+of each beat), the run counters and the decision at the previous packet's
+last byte. Its loop through the gap and the counters lies outside
+``grammar_loop`` and has its own register stage.
+
+The revision's lane is estimated from the measured base lane of run L5 and
+the growth of about 8%. The frozen outline is 130.464 x 100.170 um, and the
+die-to-core margins of 2.16 um at the sides and 1.08 um at the top and bottom
+leave a core of 126.144 x 98.010 um (12,363 um2). In run L5 the base lane's
+cells, taps and macros filled 43.3% of a core of 12,368 um2, which is 5,355
+um2. The estimates are listed below.
+
+=============== ============ =========== =================== ===========
+Lane            Placed cells Cell area   Cells, taps, macros Utilization
+=============== ============ =========== =================== ===========
+base, run L5    26,328       4,472 um2   5,355 um2           43.3%
+class-run       about 28,400 4,830 um2   5,713 um2           46.2%
+=============== ============ =========== =================== ===========
+
+The class-run lane is thus expected at about 46%, in line with the
+specification's about 47%. These figures are estimates until the revision's
+first placement replaces them.
+
+The throughput condition of Section 12.1 holds unchanged with class-run tokens
+enabled. Reported class-run tokens count among the reported tokens of that
+condition, and a beat still makes at most two events. The sustained workload
+with class-run tokens enabled must carry at least 16.0 bytes a cycle.
+
+13.8 Cases to verify
+--------------------
+
+The rules above are exercised by the following cases, besides the base
+revision's testbench runs repeated with class-run tokens enabled.
+
+* A run across a packet boundary that ends at the next packet's first byte
+  (offset 16,383), and one that goes on into the next packet.
+* A run that reaches its maximum inside a packet, at a packet's last byte and
+  across a boundary, and the new run that follows it.
+* Runs at a flow end, shorter and longer than the minimum.
+* A packet with ``pl_flow_new`` on a slot whose flow has a decision left open.
+* A literal token and a run that end at one byte, and a literal token inside
+  a run.
+* Two classes with overlapping ranges whose runs end at one byte, with equal
+  and with different lengths.
+* The first-beat case of Section 13.3, with a run left open at the previous
+  packet's last byte and 2-byte tokens at bytes 0 to 1 and 2 to 3.
+* Disabled settings: minimum 0 or 1, maximum below minimum, no range enabled,
+  and a range with its low bound above its high bound.
+* A program for the base revision, with the class-run registers at 0, which
+  must give the base revision's events.
+* The sustained workload with class-run tokens enabled, at 16.0 bytes a cycle.
 
 
 14. References
