@@ -1,14 +1,24 @@
 # ============================================================================
 # ci.mk : checks run on every landing
 # ============================================================================
-# Run as 'make -j 3 ci': the three levels' function checks and the lane flow
-# go side by side, each sign-off run on CI_CORES cores.
+# Run as 'make -j 4 ci': the three levels' function checks and the lane flow
+# go side by side, the slice's function check first.
 
 CI_DIR      := $(BUILD)/ci
-CI_CORES    ?= 5
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
-CI_STEPS    := ci-function-pps_lane ci-function-pps_ctx ci-function-pps_slice \
-               ci-flow ci-equiv ci-early-pps_lane ci-early-pps_ctx ci-early-pps_slice ci-floorplan
+CI_STEPS    := ci-function-pps_slice ci-function-pps_lane ci-function-pps_ctx \
+               ci-flow ci-early-pps_lane ci-equiv ci-floorplan ci-early-pps_ctx ci-early-pps_slice
+
+# ---------------------------------------------------------------- cores
+# The slice's mutant runs are the longest step, so the slice gets twice a
+# partition's cores. A function run compiles its simulation model on at
+# most four cores, and on fewer when given fewer, which would lengthen the
+# partitions' runs. The early runs are short and time six mode and corner
+# pairs on one core each.
+CI_CORES_pps_lane  ?= 4
+CI_CORES_pps_ctx   ?= 4
+CI_CORES_pps_slice ?= 8
+CI_CORES_EARLY     ?= 3
 
 .PHONY: ci $(CI_STEPS)
 
@@ -20,7 +30,7 @@ ci: $(CI_STEPS)
 # are written out, since make searches no pattern rule for a phony target.
 define function_rule
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only $$(CI_FUNCTION) -j $$(CI_CORES) --out $$(CI_DIR)/function/$(1)
+	signoff run signoff/$(1).toml --only $$(CI_FUNCTION) -j $$(CI_CORES_$(1)) --out $$(CI_DIR)/function/$(1)
 endef
 $(foreach level,pps_lane pps_ctx pps_slice,$(eval $(call function_rule,$(level))))
 
@@ -40,15 +50,15 @@ ci-equiv: ci-flow
 # Constraints and taps on the placed lane, and constraints on the other
 # levels' synthesized netlists.
 ci-early-pps_lane: ci-flow
-	signoff run signoff/pps_lane.toml --early $(BUILD)/pps_lane/place.def -j $(CI_CORES) --out $(CI_DIR)/early/pps_lane
+	signoff run signoff/pps_lane.toml --early $(BUILD)/pps_lane/place.def -j $(CI_CORES_EARLY) --out $(CI_DIR)/early/pps_lane
 
 ci-early-pps_ctx:
 	$(MAKE) --no-print-directory synth-pps_ctx
-	signoff run signoff/pps_ctx.toml --early $(BUILD)/pps_ctx/synth.v -j $(CI_CORES) --out $(CI_DIR)/early/pps_ctx
+	signoff run signoff/pps_ctx.toml --early $(BUILD)/pps_ctx/synth.v -j $(CI_CORES_EARLY) --out $(CI_DIR)/early/pps_ctx
 
 ci-early-pps_slice:
 	$(MAKE) --no-print-directory synth-pps_slice
-	signoff run signoff/pps_slice.toml --early $(BUILD)/pps_slice/synth.v -j $(CI_CORES) --out $(CI_DIR)/early/pps_slice
+	signoff run signoff/pps_slice.toml --early $(BUILD)/pps_slice/synth.v -j $(CI_CORES_EARLY) --out $(CI_DIR)/early/pps_slice
 
 # ---------------------------------------------------------------- floorplan targets
 ci-floorplan: ci-flow
