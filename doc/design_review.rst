@@ -15,7 +15,10 @@ findings are added as further rows.
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix
-and the testbench run (``+test=NAME``) or flow run that covers it.
+and the testbench run (``+test=NAME``) or flow run that covers it. Rows R20
+to R27 come from the review of the class-run revision's specification. Their
+runs belong to the revision's testbench, which is written with its RTL patch,
+and none of them has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +229,113 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
        ``pl_ready`` stays low until the slice is enabled.
      - ``+test=disable_mid_packet``
 
+   * - R20
+     - Literal tokens "12" and "34" and a class-run token of a to z with
+       minimum 2. Sent as one packet, "xyz1234" gives the run at byte 2,
+       "12" and "34". Sent as "xyz" and "1234", the run is decided in the
+       second packet's first beat, which then has three tokens, and the
+       plan dropped "34", so the grammar stayed one state behind for the
+       rest of the flow. A sender that splits a flow at a run's end can
+       hide a token this way.
+     - high
+     - The grammar applies a boundary token outside its packet's first beat.
+       A packet that starts from a context word takes it in one round on the
+       loaded state before the context-load mux. A carried packet takes it
+       in the grammar cycle before its first beat, where the previous
+       packet's last beat leaves a pick free. No token is dropped and no
+       cycle is added, so the token stream does not depend on the split and
+       a lane still scans 4 bytes a cycle.
+     - ``+test=classrun_split``, ``+test=classrun_workload``
+
+   * - R21
+     - Runs of digits and of letters, both reported, end at bytes 1 and 3 of
+       a beat holding "12ab". Each class-run event needs token, state,
+       offset and length (31 bits), and the queue word also needs slot,
+       valid bits and marker, 76 bits in all against the 64 of the event
+       register file, which is frozen with the outline.
+     - high
+     - The revision's queue word keeps one beat offset for both events of a
+       beat, a 1-bit length for the second event, which is 2 or 3 bytes
+       long, and the boundary event in place of the first beat's offset. It
+       fits in 61 bits. One word a beat is written as before, so the issue
+       reserve, the event capacity and the burst rule stay as they are.
+     - ``+test=classrun_dense_events``, ``+test=classrun_event_burst``
+
+   * - R22
+     - A testbench written from the Interface expects bits 23:0 at 0 and an
+       offset inside the packet, so it fails the class-run event with length
+       3 and offset 0x3FFF. The Interface gave selection for literal tokens
+       only, allowed TOKENS up to 32 and did not give the outcome for open
+       runs at a new flow or a core reset.
+     - medium
+     - The Interface gives the revision's event fields, the run and
+       selection rules with the boundary token, TOKENS of at most 28 and the
+       open-run outcomes at ``pl_flow_new`` and a core reset. Section 13 of
+       the specification keeps the implementation.
+     - the reference model's class-run code checked against the Interface
+       alone, and the length and offset fields in every ``classrun_`` run
+
+   * - R23
+     - Section 10.1 gave the lane outline as 126.144 x 103.680 um, while
+       Section 13.7 called 130.464 x 100.170 um frozen and took its baseline
+       of 43.3% from run L5, which was placed in the first outline. A lane
+       built to Section 13.7 is 4.32 um wider, which moves the context
+       partition's width and the ``ctx_`` pin row.
+     - medium
+     - The frozen outline, 130.464 x 100.170 um with a core of 126.144 x
+       98.010 um, is stated once in Section 10.1 with its die and context
+       partition. Section 13 refers to it and takes no figure from the other
+       outline.
+     - floorplan check on both revisions, and the base lane's run in the
+       frozen outline in the run table
+
+   * - R24
+     - After a boundary token and "ab" at bytes 0 to 1 of the first beat,
+       the literal "cd" and a run of c to d both end at byte 3. The plan's
+       drop rule could be read to take the run as a third token or to take
+       nothing, and it did not say whether the counters were cleared there.
+     - low
+     - The drop rule is removed with R20. "cd" is accepted at byte 3, since
+       literal tokens come first at a byte, and every counter is cleared.
+     - ``+test=classrun_first_beat``
+
+   * - R25
+     - A boundary token's event leaves on ``rs_data`` from the first beat of
+       the flow's next packet, and a core reset then drops that packet. The
+       plan said that such a flow's runs make no token, while Section 4.1
+       makes every event sent up to E2 valid.
+     - low
+     - A boundary token is an event of the packet that reports it. Under a
+       core reset it is valid if it was sent at or before E2 and lost
+       otherwise, like that packet's other events.
+     - ``+test=classrun_core_reset``
+
+   * - R26
+     - The plan estimated the revision's lane at about 28,400 cells, 4,830
+       um2 of cells and 46.2% from the growth of 8%. A trial build that grew
+       only the grammar and the tables to 36 states placed 27,547 cells and
+       4,716.0 um2. With the CLASS registers (184 scan flops, 67.1 um2) and
+       the 80 class comparators (733 cells, 90.7 um2) added, a lower bound is
+       28,464 cells and 4,874 um2, or 46.5% of the trial's core with 883 um2
+       of taps and macros, before any run logic.
+     - low
+     - Section 13.7 gives this lower bound, 46.6% of the frozen outline's
+       core, lists the parts it leaves out and expects the lane near or
+       above 47%. The revision's first synthesis and placement replace it.
+     - the revision's first synthesis and placement, with the utilization in
+       the run table
+
+   * - R27
+     - The base top answers FOLLOW only at even addresses below 0x240 and
+       STATE only below 0x320, answers nothing at 0x400 and reads ID as
+       0x5053_0001. A write to FOLLOW_HI[0] at 0x201 is then refused with
+       ``rg_err``, while the plan only routed the top again.
+     - low
+     - The RTL patch changes the top's register block (decode and ID), and
+       the top is synthesized again with its own equivalence check, layout
+       and sign-off.
+     - ``+test=classrun_registers``, sign-off of the revision's top
+
 
 2. Cases without a fault
 ========================
@@ -244,3 +354,24 @@ The following cases were worked through and held as planned.
 * The SRAM read path after derate.
 * The depth of the grammar loop.
 * The split of the IR limit into 1% for each partition and 2% for the top.
+
+The review of the class-run revision worked the following cases through
+without a fault beyond rows R20 to R27.
+
+* A run across a context swap on the same lane and on another lane, and a
+  next packet of 1 byte, which decides the old run and leaves its own byte
+  open again.
+* A run that reaches its maximum in the beat where a literal token ends, and
+  at a packet's last byte.
+* Two runs of different classes ending in one beat, and a run with two
+  literal tokens in one beat.
+* The counters after ``pl_flow_new``, after ``pl_flow_end`` and after a core
+  reset.
+* The grammar loop at 36 states. A trial build outside the repository grew
+  only the grammar and the tables to 36 states in the outline of run L5
+  (126.144 x 103.680 um). Its ``grammar_loop`` slack was +112.9 ps at
+  placement against +114.8 ps for the base lane, and +29.4 ps after routing
+  and the ECO against +40.0 ps, with no router DRC.
+* The register map of the revision, and the reset of the class registers.
+* The read stage's hold for the next byte, with SCAN_LATENCY 7 against the
+  bound of 8.

@@ -151,7 +151,8 @@ Port               Dir   Width Description
 ``cfg_rdata``      out   32    read data, register
 ================== ===== ===== =================================================================
 
-The lane has one parameter, ``TOKENS`` (literal tokens per lane, 16 to 32).
+The lane has one parameter, ``TOKENS`` (literal tokens per lane, 16 to 32 in
+the base revision and 16 to 28 in the class-run revision).
 Its default is set in the package ``pps_pkg`` and the top instantiates the
 lanes without overriding it.
 
@@ -293,8 +294,8 @@ revision. Token slots from TOKENS to 31 are reserved. FOLLOW_HI, CLASS_R0,
 CLASS_R1, CLASS_LEN and the addresses of states 32 to 35 are reserved in the
 base revision. In the class-run revision i and j run from 0 to 35, so FOLLOW
 and FOLLOW_HI reach 0x247 and STATE reaches 0x323, and c runs from 0 to 3
-(0x400 to 0x40F). ``TOKENS`` is then at most 28, and the token slots 28 to 31
-stay reserved, because indices 28 to 31 name the class-run tokens.
+(0x400 to 0x40F). The token slots 28 to 31 stay reserved, because indices 28
+to 31 name the class-run tokens.
 
 The control and status fields have the following meaning.
 
@@ -326,8 +327,7 @@ taken as unsigned numbers, so a range whose low bound is above its high bound
 holds no byte. Class-run token c is enabled when at least one of its ranges
 is enabled and 2 <= minimum <= maximum. Any other setting disables it, and
 a disabled class-run token is never accepted. The class-run tokens, their
-runs and their selection are given in the Hailstone-PPS Specification,
-Section 13.
+runs and their selection are given in Section 6.5.
 
 Accesses follow these rules.
 
@@ -364,11 +364,27 @@ Bits    Field     Contents
 48:44   token     token index
 43:38   state     lowest reported entered state (type 0), 63 (type 1), 0 (type 2)
 37:24   offset    byte offset in the packet of the token's last byte, 0 for the first byte
-23:0    (none)    0
+23:6    (none)    0
+5:0     length    0 in the base revision
 ======= ========= ==========================================================================
 
 Type 3 is never sent. A packet-end marker has type 2, the packet's slot and
 every other field 0. It passes only from a lane to the top.
+
+The class-run revision fills the fields below differently. The other fields
+are as above.
+
+======= ========= ==========================================================================
+Bits    Field     Contents in the class-run revision
+======= ========= ==========================================================================
+48:44   token     0 to TOKENS-1 for a literal token, 28 + c for class-run token c
+43:38   state     lowest reported entered state, 0 to 35 (type 0), 63 (type 1), 0 (type 2)
+37:24   offset    16,383 (0x3FFF) for a boundary token (Section 6.5), otherwise as above
+5:0     length    run length of a class-run token, 2 to 63, and 0 for a literal token or marker
+======= ========= ==========================================================================
+
+A packet holds at most 16,383 bytes, so no byte of the reporting packet has
+offset 16,383.
 
 5.2 Context word
 ----------------
@@ -404,20 +420,25 @@ flow from the context left by the flow's previous packet. A packet without
 ``pl_flow_new`` on a slot that has no open flow (never saved since power-up,
 or closed by ``pl_flow_end``) is outside this specification.
 
+The tokens of a flow, its grammar states and the order of its events do not
+depend on how the flow is split into packets. The split decides only which
+packet reports an event, and so the event's offset.
+
 6.2 Matching and selection
 --------------------------
 
-Token t with length L (2 to 8) matches at stream position p, the position of
-its last byte, when the L bytes ending at p equal token bytes 0 to L-1 with
-byte 0 first. All L bytes must belong to the flow's stream, and history bytes
-from earlier packets of the flow count.
+Literal token t with length L (2 to 8) matches at stream position p, the
+position of its last byte, when the L bytes ending at p equal token bytes 0 to
+L-1 with byte 0 first. All L bytes must belong to the flow's stream, and
+history bytes from earlier packets of the flow count.
 
 Positions are taken in stream order. Let e be the position of the last byte
 of the last accepted token (none at the start of a flow). The candidates at
 position p are the tokens that match at p and start after e, that is
 p - L + 1 > e. If there are any, the longest is accepted (on a tie the lowest
 token index) and e becomes p. Accepted tokens therefore never overlap, and at
-most two of them end in one 4-byte scan beat.
+most two of them end in any 4 consecutive bytes of a flow. In the class-run
+revision runs join this selection as given in Section 6.5.
 
 6.3 Grammar
 -----------
@@ -436,12 +457,83 @@ is unexpected. It makes a type 1 event with state field 63 if the lane's copy
 of CONTROL.unexpected_en is 1. Tokens accepted in one beat are applied in
 stream order in the same cycle.
 
+In the class-run revision i and j run over 0 to 35. FOLLOW[i] gives
+follow[i][j] for j = 0 to 31 and FOLLOW_HI[i] for j = 32 to 35, and STATE[j]
+gives token[j], start[j] and report[j] for j = 0 to 35. A class-run token is
+applied, is expected or unexpected and makes events in the same way as a
+literal token.
+
 6.4 Event order
 ---------------
 
 The events of one flow appear on ``rs_data`` in stream order, also when the
 flow moves from one lane to another. The order between events of different
-flows is free.
+flows is free. In the class-run revision a boundary token is reported as the
+first event of its packet, ahead of the events of that packet's own bytes,
+which keeps the stream order.
+
+6.5 Class-run tokens
+--------------------
+
+This section applies to the class-run revision. Class-run token c, for c = 0
+to 3, has token index 28 + c and is set by CLASS_R0[c], CLASS_R1[c] and
+CLASS_LEN[c] (Section 4). A byte belongs to class c when token c is enabled
+and the byte lies in one of its enabled ranges. The class-run tokens and the
+literal tokens form one token stream for each flow, in which accepted tokens
+never overlap, and e is the position of the last byte of the last accepted
+token of either kind, as in Section 6.2.
+
+Each flow keeps run counter c for each class-run token, which is 0 at the
+start of the flow. At each position p of the flow the following steps are
+taken in order.
+
+1. Counter c is incremented if byte p belongs to class c and is set to 0 if
+   it does not.
+2. The run of class c ends at p if counter c is not 0 and at least one of
+   these holds: the counter is at or above the maximum, byte p + 1 of the
+   flow does not belong to class c, or p is the last byte of the flow.
+3. A run of an enabled token that ends at p with a count at or above the
+   minimum is a candidate at p, and its length is the count.
+4. If literal tokens match at p and start after e, the longest is accepted,
+   and on a tie the one with the lowest index. Otherwise, if runs are
+   candidates at p, the longest is accepted, and on a tie the one with the
+   lowest c. If a token is accepted, e becomes p and every counter is set to
+   0.
+5. A counter at or above the maximum is then set to 0, whether or not its run
+   was accepted, and the next byte of the class starts a new run.
+
+A run therefore counts only bytes after e. A literal token that ends inside a
+run or at its last byte cuts the run, and the run's bytes up to that token
+make no token. Of two runs that end at one byte only one can be accepted.
+After a run is accepted, a run of another class that goes on counts only the
+bytes after it.
+
+Byte p + 1 in step 2 is the next byte of the flow's stream, also when it is
+the first byte of the flow's next packet. A class-run token accepted at the
+last byte of a packet without ``pl_flow_end`` is a boundary token. It is
+reported with the flow's next packet, as that packet's first event, with
+offset 16,383 (Section 5.1), since it is known only once that packet's first
+byte has been seen. A literal token is never a boundary token.
+
+The run outcomes at the edges of a flow are listed below.
+
+================================================ ==================================================================
+Case                                             Outcome
+================================================ ==================================================================
+last byte of a packet with ``pl_flow_end``       runs end there and are decided in that packet
+last byte of a packet without ``pl_flow_end``    runs are decided with the next packet's first byte, and an
+                                                 accepted run is that packet's boundary token
+next packet on the slot with ``pl_flow_new``     the old flow ends, and no class-run token is accepted at its last
+                                                 byte (Section 7.6)
+next packet lost to a core reset                 the boundary token's event is valid only if it was sent at or
+                                                 before E2 (Section 7.7)
+================================================ ==================================================================
+
+The class-run registers can be rewritten between the packets of open flows
+(Section 7.3). Steps 2 to 5 at the last byte of a packet without
+``pl_flow_end`` are then taken with the setting in force when the flow's next
+packet is scanned. A count at or above the new maximum ends its run there,
+and the run's length can exceed that maximum.
 
 
 7. Requests that meet
@@ -564,9 +656,11 @@ A with flow_end, then C without flow_new    outside this specification (Section 
 =========================================== ==============================================
 
 After B the slot holds B's save, or nothing new if B also has
-``pl_flow_end``. The order between the events of the old and the new flow on
-``rs_data`` is free. The dispatch rule happens to keep the old flow's events
-first, but a testbench must not rely on it.
+``pl_flow_end``. In the class-run revision the runs that are open at the old
+flow's last byte are never decided, so no class-run token is accepted there.
+The order between the events of the old and the new flow on ``rs_data`` is
+free. The dispatch rule happens to keep the old flow's events first, but a
+testbench must not rely on it.
 
 7.7 Core reset and flows in progress
 ------------------------------------
@@ -577,3 +671,11 @@ A flow that had no packet in flight at E0 keeps its stored context and can go
 on after release. A flow that had a packet in flight at E0 must start again
 with ``pl_flow_new``. Without it the outcome is outside this specification,
 because the dropped packet's save may or may not have been written.
+
+In the class-run revision the stored context also holds the run counters. A
+flow that had no packet in flight at E0 keeps its open runs, and they are
+decided in its next packet after release. A boundary token is an event of the
+packet that reports it. If a core reset catches that packet, the boundary
+token's event is valid when it was transferred on ``rs_data`` at or before
+E2, as for the packet's other events, and is lost otherwise. The flow then
+starts again with ``pl_flow_new``.

@@ -659,17 +659,20 @@ The class-run revision adds four class-run tokens to each lane. A class-run
 token matches a run of bytes that all lie within up to two byte ranges, and
 its length must be between a minimum and a maximum. The grammar grows from 32
 to 36 states, and every flow context keeps one run counter for each class-run
-token. The registers, context bits and event fields that the revision uses
-are reserved in the base revision, and its ID value is given in the
-Hailstone-PPS Interface, Section 4. The token format still awaits the
-customer's approval, so the base revision ships without class-run tokens, and
-both revisions are delivered.
+token. The registers, event fields and stream rules of the revision are given
+in the Hailstone-PPS Interface, Sections 4, 5 and 6.5. They use registers,
+context bits and event fields that the base revision reserves. The token
+format still awaits the customer's approval, so the base revision ships
+without class-run tokens, and both revisions are delivered.
 
 The revision is an RTL and testbench patch applied to a copy of the design.
-The lane is implemented again inside the frozen outline, macros and pins, the
-context partition is reused and the top is routed again. Both revisions sign
-off on the same outlines and pin placement, and the run records give the lane
-utilization and the grammar loop's worst slack of each.
+The lane is implemented again inside the frozen outline of Section 10.1, with
+the same macros and pins. The top is synthesized again, because its register
+decode and ID value change (Section 13.5), and the new netlist is placed,
+routed, checked for equivalence and signed off as the base top is. The
+context partition is reused as built. Both revisions sign off on the same
+outlines and pin placement, and the run records give the lane utilization and
+the grammar loop's worst slack of each.
 
 While no class-run token is enabled, no run is a candidate and every byte
 sets the run counters to 0, so the selection, the grammar, the events and the
@@ -682,207 +685,232 @@ Class-run token c, for c = 0 to 3, has token index 28 + c. The class-run
 tokens share the 5-bit token field of the STATE entries and of the event with
 the literal tokens, which keep indices 0 to TOKENS-1. Together they must
 number at most 32, so ``TOKENS`` is at most 28 in this revision, and the
-indices from ``TOKENS`` to 27 are never accepted. The class-run tokens are
-programmed through the CLASS registers, and the TOKEN entries of indices 28
-to 31 stay reserved.
+indices from ``TOKENS`` to 27 are never accepted. The TOKEN entries of
+indices 28 to 31 stay reserved.
 
-A class-run token has two byte ranges, each with a low bound, a high bound
-and an enable, and a minimum and a maximum run length. A byte belongs to
-class c when token c is enabled and the byte lies in one of its enabled
-ranges. The encoding and the rule that enables a token are given with the
-registers in the Hailstone-PPS Interface, Section 4. The run lengths are 6-bit
-fields, so the largest maximum is 63, the largest count that a run counter
-holds. The minimum is at least 2, so that every accepted token is at least 2
-bytes long, as a literal token is (Section 13.3).
+The run lengths are 6-bit fields, so the largest maximum is 63, which is also
+the largest count that a run counter holds. The minimum is at least 2, so
+every accepted token is at least 2 bytes long, as a literal token is. Tokens
+of at least 2 bytes that do not overlap end at most twice in a scan beat,
+which is what the grammar loop of Section 5.2 applies in one cycle.
 
-13.2 Runs
----------
+13.2 Runs in the scan core
+--------------------------
 
-Each flow keeps one counter for each class-run token. Counter c holds the
-number of bytes in the current run of class c, counted only over bytes that
-lie after the last byte of the last accepted token. Runs are taken byte by
-byte in stream order, together with the selection of Section 13.3. At each
-byte p of a flow the following steps are applied in order.
+The select stage keeps the four run counters of the flow being scanned in
+registers beside the gap, and applies the steps of the Hailstone-PPS
+Interface, Section 6.5, to the four bytes of each beat. The window stage
+finds the class bits of the four bytes and of the next byte of the stream
+with 80 byte comparators (4 tokens, 2 ranges of two bounds, 5 bytes). The
+next byte decides whether a run ends at byte 3 of the beat. Inside a packet
+it is byte 0 of the next beat, which the read stage passes with the beat
+(Section 13.7).
 
-1. Counter c is incremented if byte p belongs to class c and is set to 0 if
-   it does not.
-2. The run of class c ends at p if counter c is not 0 and at least one of
-   these holds: the counter is at or above the maximum, byte p + 1 of the
-   flow does not belong to class c, or p is the last byte of a packet with
-   ``pl_flow_end``.
-3. A run of an enabled token that ends at p with a count of at least the
-   minimum is a candidate at p, and its length is the count. A shorter run
-   makes no token.
-4. The selection of Section 13.3 is made at p. If it accepts a token, every
-   counter is set to 0.
-5. Once the decision at p is made, a counter at or above the maximum is set
-   to 0 whether or not its run was accepted, and the next byte of the class
-   starts a new run.
+At the last byte of a packet without ``pl_flow_end`` the next byte is the
+first byte of the flow's next packet, which the lane does not hold when it
+scans the packet. The class-run decision at that byte is therefore left open.
+The counters are saved with the context, or carried to the next packet in the
+lane, with the open runs still counted, so a saved counter can hold its
+maximum. A literal token that ends at that byte is decided in its own packet,
+because literal tokens come first at a byte. When it is accepted it clears
+every counter, and no decision is left open.
 
-The cases in which a run ends are summarized below.
+The open decision is the boundary decision. It is made when the flow's next
+packet starts, from the saved counters and gap, the class registers and byte 0
+of that packet, before the packet's own bytes are taken. A run that it
+accepts is the packet's boundary token. A packet with ``pl_flow_new`` starts
+from the initial context, whose counters are 0, and makes no boundary
+decision.
 
-================================================ ==================================================================
-Run meets                                        Outcome
-================================================ ==================================================================
-a byte outside its ranges                        the run ends at the byte before it, with a token if it is long
-                                                 enough and wins the selection
-its maximum                                      the run ends at the byte where the count reaches the maximum, and
-                                                 the next byte of the class starts a new run
-the end of a packet without ``pl_flow_end``      the run goes on, and its count is carried to the flow's next packet
-the end of a packet with ``pl_flow_end``         the run ends at the flow's last byte, with a token if it is long
-                                                 enough and wins the selection
-a token accepted at one of its bytes             the run ends without a token, and counting starts again at the
-                                                 next byte
-================================================ ==================================================================
+A packet starts from a context word when it is loaded, takes the lane's copy
+or is handed an end context (Section 5.3), and is carried otherwise. The two
+starts place the boundary decision and the boundary token's grammar round as
+follows.
 
-The byte after the last byte of a packet without ``pl_flow_end`` is the first
-byte of the flow's next packet, which the lane does not hold when it scans the
-packet. The decision whether a run ends at the last byte is therefore left
-open, also for a run that reaches its maximum there, because a longer run of
-another class may still end at the same byte. The counters are saved with the
-context, or carried to the next packet in the lane, with these runs still
-counted. The open decision is made in the first scan beat of the flow's next
-packet, from the counters and that packet's first byte, before the packet's
-own bytes are taken. A literal token that ends at the last byte is decided in
-its own packet, because literal tokens are taken first (Section 13.3). When
-it is accepted it sets every counter to 0, and no decision is left open.
+============= ============================================ ====================================================
+Start         Boundary decision                            Grammar round of the boundary token
+============= ============================================ ====================================================
+context word  in the window stage, from the counters and   on the word's state, between the second and third
+              gap of the word                              registers of the load path, outside the loop
+carried       in the select stage, from the counters and   in the grammar cycle before the packet's first
+              gap after the previous packet's last beat    beat, as a pick of the pipeline slot ahead
+============= ============================================ ====================================================
 
-A packet with ``pl_flow_new`` starts from the initial context, whose counters
-are 0. If the slot still had an open flow, that flow ends at this packet, and
-the decisions left open at its last byte are not made, so its runs make no
-token. The same holds for a flow that loses its next packet to a core reset.
+In both cases the select stage takes the first beat's own bytes with the gap
+and counters that the boundary decision leaves.
 
-13.3 Selection
---------------
+13.3 Selection and the boundary token
+-------------------------------------
 
-Class-run tokens and literal tokens form one token stream, and accepted tokens
-never overlap, as in the base revision (Hailstone-PPS Interface, Section 6.2).
-Positions are taken in stream order. Let e be the last byte of the last
-accepted token of either kind. The rule at position p is the following.
+The select stage takes the positions of a beat in stream order under the
+rule of the Hailstone-PPS Interface, Section 6.5, literal tokens first at a
+byte and then the longest run. A beat has at most two tokens of its own. A
+packet's first beat can also have a boundary token, which ends at the
+previous packet's last byte, so three tokens can be accepted from the five
+bytes that run from that byte to byte 3. All three are accepted. The grammar
+applies the boundary token in an earlier cycle than the beat's own tokens
+(Section 13.4), so no grammar cycle applies more than two tokens.
 
-1. If literal tokens match at p and start after e, the longest is accepted,
-   and on a tie the one with the lowest index.
-2. Otherwise, if runs are candidates at p, the longest is accepted, and on a
-   tie the one with the lowest c.
-3. If a token was accepted, e becomes p.
+The token stream of a flow is therefore the same however the flow is split
+into packets, and only the packet that reports an event and its offset
+change. The case below shows this with the literal tokens "12" (token 0) and
+"34" (token 1) and class-run token 0 (index 28), whose range 0 runs from 0x61
+to 0x7A (a to z), with minimum 2 and maximum 63. STATE[0], STATE[1] and
+STATE[2] hold tokens 28, 0 and 1, each with start and report set. The bytes
+"xyz1234" are sent once as one packet with ``pl_flow_new`` and
+``pl_flow_end``, and once as A1 = "xyz" with ``pl_flow_new`` and A2 = "1234"
+with ``pl_flow_end``. The events are the following.
 
-A run counts only bytes after e, so every run candidate starts after e. A
-literal token is taken before a run that ends at the same byte because the
-literal decision at the last byte of a packet must be made without the next
-packet's first byte. The same order applies inside a packet, so that packet
-boundaries do not change the result. A literal token that ends inside a run,
-or at its last byte, cuts the run, and the run's bytes up to the literal token
-make no token. Runs of classes whose ranges overlap are selected under the
-same rule, so a run that ends first cuts a longer run of another class that
-is still going on. Two runs that end at the same byte cannot both be accepted,
-since they share that byte. After a run is accepted, a run of another class
-that ends later in the same beat counts only the bytes after it, and it is
-accepted if that count reaches its minimum. The gap field of the context counts
-the bytes after e whichever kind of token was accepted last.
+===== ===== =========== ==================== ===================================
+Token State Stream byte As one packet        As A1 and A2
+===== ===== =========== ==================== ===================================
+28    0     2           offset 2, length 3   A2, offset 16,383, length 3
+0     1     4           offset 4             A2, offset 1
+1     2     6           offset 6             A2, offset 3
+===== ===== =========== ==================== ===================================
 
-Every accepted token is at least 2 bytes long and tokens do not overlap, so at
-most two tokens end in a scan beat, and the grammar applies both in one cycle
-as in the base revision. The first scan beat of a packet that continues a
-flow is the exception, because it also takes the decisions left open at the
-previous packet's last byte. A class-run token accepted there, followed by
-tokens that end at bytes 1 and 3 of the packet, would make three tokens in the
-beat. In that case the token that ends at byte 3 is not accepted, and the
-selection goes on as if it had not matched, so it makes no event and is not
-unexpected. This is the only case in which the packet boundaries of a flow
-change its token stream, and it is a known weakness of the revision.
-
-The events of a flow follow the stream order of their tokens' last bytes. A
-class-run token that ends at the last byte of a packet without
-``pl_flow_end`` is reported with the flow's next packet, as its first event,
-before the events of that packet's own bytes. The order between events of
-different flows is free, as in the base revision.
+In the single packet the run ends at byte 2 because '1' is outside the class,
+and it is accepted in beat 0. "12" and "34" start after it and are accepted
+in beat 1. In the split flow the run is open at A1's last byte with a count
+of 3. A2's boundary decision sees '1' and accepts the run as A2's boundary
+token, and "12" and "34" end at bytes 1 and 3 of A2's first beat. Both flows
+give the same tokens and states in the same order, and the grammar ends in
+state 2 in both.
 
 13.4 Grammar
 ------------
 
-The grammar state S has 36 bits. The next state for an accepted token t,
-literal or class-run, is formed as in the Hailstone-PPS Interface, Section
-6.3, with i and j taken over 0 to 35.
+The grammar state S has 36 bits. FOLLOW_HI gives the follow bits into states
+32 to 35, and a class-run token enters states and makes events as a literal
+token does (Hailstone-PPS Interface, Section 6.3). States 32 to 35 are
+ordinary states. The loop keeps the form of Section 5.2. Two rounds of a
+36-way AND-OR, the keep test and the context-load mux are applied in one
+cycle. The state register and its fanout copy grow to 36 bits, and the
+context-load mux takes bits 35:0 of the context word.
 
-.. code-block:: text
+A boundary token never takes a round in the loop cycle of its packet's first
+beat. For a packet that starts from a context word it is applied to the
+word's state in one round outside the loop, between the second and third
+registers of the load path, which the base revision already has. For a
+carried packet it is applied in the grammar cycle before the first beat,
+which holds the previous packet's last beat or no beat. A boundary token needs
+a run of at least 2 bytes after the last accepted token that ends at the
+previous packet's last byte q. No token then ends at q - 1 or q, so that last
+beat holds at most one token of its own, which ends at q - 2 or earlier, and
+one of the cycle's two picks is free. The boundary token takes the pick after
+that token in stream order. The context saved for the previous packet is its
+state after its own tokens, without the boundary token.
 
-   next[j] = (token[j] == t) & (start[j] | OR over i = 0 to 35 of (S[i] & follow[i][j]))
-
-FOLLOW[i] gives follow[i][j] for j = 0 to 31 and FOLLOW_HI[i] gives it for
-j = 32 to 35, for every state i from 0 to 35. STATE[j] gives token[j],
-start[j] and report[j] for j = 0 to 35. States 32 to 35 are ordinary states.
-Any token can enter them, literal or class-run, and a class-run token can
-enter any state. A token is expected if next is not 0. It makes a type 0
-event when an entered state has its report bit set, and the event holds the
-lowest such state, 0 to 35. An
-unexpected class-run token leaves S unchanged and makes a type 1 event when
-the lane's copy of CONTROL.unexpected_en is 1, as a literal token does.
-
-The loop keeps the form of Section 5.2. Two rounds of a 36-way AND-OR, the
-keep test and the context-load mux are applied in one cycle. The state
-register and its fanout copy grow to 36 bits, and the context-load mux takes
-bits 35:0 of the context word. A decision left open at the previous packet's
-last byte becomes one of the beat's two picks, so it adds no round.
+The boundary token's event is held in a register from its grammar round until
+the packet's first beat reaches the events stage, and it is queued with that
+beat's events (Section 13.6).
 
 13.5 Registers and reset
 ------------------------
 
 The revision uses FOLLOW_HI, the FOLLOW and STATE entries of states 32 to 35,
 and the CLASS registers (CLASS_R0, CLASS_R1 and CLASS_LEN), at the addresses
-and with the fields given in the Hailstone-PPS Interface, Section 4. They are table registers. A write to them
-is accepted only while CONTROL.enable is 0 and STATUS.busy is 0, and it meets
-no packet (Hailstone-PPS Interface, Section 7.3). Reads are answered from lane
-0.
+and with the fields given in the Hailstone-PPS Interface, Section 4. They are
+table registers, written only under the rule of that section, and reads are
+answered from lane 0.
 
-These registers are configuration, like the token and state tables. They are
-undefined after power-up, a core reset leaves them as they are, and they must
-be written before enable is set. A program for the base revision runs on the
-class-run revision unchanged once it also writes 0 to the CLASS registers,
-to FOLLOW_HI and to the FOLLOW and STATE entries of states 32 to 35. This disables every
-class-run token and leaves states 32 to 35 unreachable.
+The top decodes the register map and holds the ID value (Section 7.3), so
+the revision changes the top's netlist as well as the lane's. The RTL
+patch changes the modules below.
+
+========================= ===========================================================================
+Module                    Change
+========================= ===========================================================================
+``pps_pkg``               36 states and the revision's ID value
+``pps_top_regs``          decode of FOLLOW_HI, of states 32 to 35 and of the CLASS registers, ID value
+``pps_lane_scan_tables``  FOLLOW_HI, states 32 to 35 and the CLASS registers, written and read
+``pps_lane_read``         the next byte of the packet with each beat, and the hold that waits for it
+``pps_lane_scan_window``  class bits of the beat and the next byte, boundary decision on a context word
+``pps_lane_scan_select``  run counters and candidates, boundary decision on a carried packet
+``pps_lane_scan_grammar`` 36 states, boundary round on the load path, boundary pick in the slot ahead
+``pps_lane_scan``         counters in the side band and the load path
+``pps_lane_scan_event``   length fields, boundary event register, counters in the end context
+``pps_lane_events``       queue word of Section 13.6
+========================= ===========================================================================
+
+The egress in the top carries all 64 bits of an event and needs no change.
+The top is synthesized again from the patched RTL, and its netlist gets its
+own equivalence check, layout and sign-off.
+
+The class-run registers are configuration, like the token and state tables.
+They are undefined after power-up, a core reset leaves them as they are, and
+they must be written before enable is set. A program for the base revision
+runs on the class-run revision unchanged once it also writes 0 to the CLASS
+registers, to FOLLOW_HI and to the FOLLOW and STATE entries of states 32 to
+35. This disables every class-run token and leaves states 32 to 35
+unreachable. A class-run register can be rewritten while flows are open
+between their packets, with the outcome given in the Hailstone-PPS
+Interface, Section 6.5.
 
 The run counters are flow state. A core reset drops the counters of the
-packets in flight in a lane, together with those packets, and the counters
-in the context store survive with their contexts (Hailstone-PPS Interface,
+packets in flight in a lane, together with those packets, and the counters in
+the context store survive with their contexts (Hailstone-PPS Interface,
 Section 7.7). A register port reset changes neither the counters nor the
-class-run registers. A class-run token can be rewritten while flows are open
-between their packets. A counter saved under the old setting is then taken
-with the new one, and the decisions left open at the previous packet's last
-byte are made with the new setting. A run whose count is at or above the new
-maximum therefore ends there, and its length can exceed that maximum.
+class-run registers. A boundary token is an event of the packet that reports
+it, so a core reset treats it as it treats that packet's other events
+(Section 4.1). Its event is valid if it was transferred on ``rs_data`` at or
+before E2, and it is lost with the packet otherwise.
 
-13.6 Context and events
------------------------
+13.6 Context and event queue
+----------------------------
 
 Counter c is kept in bits 99+6c+5 to 99+6c of the context word (Hailstone-PPS
 Interface, Section 5.2). The lane saves the counters with the rest of the
 context at the end of every packet without ``pl_flow_end``. The saved value is
-the count after the packet's last byte, with the runs whose decision is left
-open at that byte still counted, so a saved counter can hold its maximum. A
+the count after the packet's last byte, with the open runs still counted. A
 counter is 0 when a token was accepted at the last byte. A packet takes the
-counters from the loaded context, from the lane's copy or carried over in the
-scan core, by the rules of Section 5.3, and a packet with ``pl_flow_new``
-starts with every counter at 0. The base revision writes 0 to the counter
-bits and ignores them on a load.
+counters from the loaded context, from the lane's copy, from a handed-over
+end context or carried in the scan core, by the rules of Section 5.3, and a
+packet with ``pl_flow_new`` starts with every counter at 0. The base revision
+writes 0 to the counter bits and ignores them on a load.
 
-The event of a class-run token has the format of the Hailstone-PPS Interface,
-Section 5.1, with the fields below. Every field that the table does not name
-is as for a literal token.
+The event of a class-run token has a length field and can have offset 16,383
+(Hailstone-PPS Interface, Section 5.1). A packet's first beat can make three
+events, one for its boundary token and two for tokens of its own, and a
+packet-end marker can follow them. The base revision's queue word has no room
+for the length fields. The lane keeps the 128x64 event register file and writes
+at most one queue word a beat, as in the base revision, in the format below.
+The two events of a beat share the beat's offset, and a boundary event occurs
+only in a packet's first beat, whose offset is 0. The second token of a beat
+starts after the first one ends, so a class-run token in that place is 2 or
+3 bytes long.
 
-======= ========= ==========================================================================
-Bits    Field     Contents for class-run token c
-======= ========= ==========================================================================
-48:44   token     28 + c
-43:38   state     lowest reported entered state, 0 to 35 (type 0), 63 (type 1)
-37:24   offset    offset of the run's last byte in the packet that reports the token, 16,383
-                  (0x3FFF) when that byte is the last byte of the flow's previous packet
-23:6    (none)    0
-5:0     length    the run length, 2 to 63
-======= ========= ==========================================================================
+======= ============ =========================================================================
+Bits    Field        Contents
+======= ============ =========================================================================
+63      marker       1 when a packet-end marker follows the word's events
+62      boundary     1 when the word holds a boundary event
+61      valid 1      event 1 is present
+60      valid 0      event 0 is present
+59:49   slot         slot of the packet
+48:37   beat         offset bits 13:2 of the beat's byte 0 when bit 62 is 0. When bit 62 is 1
+                     the beat offset is 0, and bits 48:43 hold the boundary event's state
+                     field and bits 42:37 its length.
+36:35   class        class c of the boundary event, 0 when bit 62 is 0
+34:33   position 0   byte of event 0 in the beat, 0 to 3
+32      position 1   byte of event 1, 0 for byte 2 and 1 for byte 3
+31:27   token 0      token index of event 0
+26:21   state 0      state field of event 0
+20:15   length 0     length of event 0, 0 for a literal token
+14:10   token 1      token index of event 1
+9:4     state 1      state field of event 1
+3       length 1     1 for a class-run token of 3 bytes, 0 for 2 bytes and for a literal token
+2:0     (none)       0
+======= ============ =========================================================================
 
-A packet holds at most 16,383 bytes, so no byte of the reporting packet has
-offset 16,383. Events of literal tokens keep bits 5:0 at 0, and their state
-field can also hold states 32 to 35.
+A lone event of a beat is held as event 0. When a word is read, the lane
+sends its boundary event, event 0, event 1 and the marker in that order. It
+rebuilds each event in the format of the Hailstone-PPS Interface, Section
+5.1. Both events take offset bits 13:2 from the beat field. Event 0 takes
+bits 1:0 from its position, and event 1 takes 2 plus its position bit. A
+class-run token in event 1 has length 2 plus bit 3. The boundary event takes
+token 28 + c, offset 16,383 and its length from bits 42:37. A state field of
+63 marks an unexpected token, as in the base revision.
 
 13.7 Implementation
 -------------------
@@ -894,67 +922,106 @@ buffer word until it has read the packet's next word. The last beat of a
 packet carries no next byte. A packet enters the buffer at up to 16 bytes a
 cycle and is scanned at 4, so a beat waits only when the lane has caught up
 with a packet that is still arriving. The wait costs latency only, since the
-lane would wait for that word one cycle later in any case. If the hold
-takes a pipeline stage, SCAN_LATENCY grows from 6 to 7, which is within the
-bound of 8 in Section 5.3.
+lane would wait for that word one cycle later in any case. If the hold takes
+a pipeline stage, SCAN_LATENCY grows from 6 to 7, which is within the bound
+of 8 in Section 5.3.
 
 The grammar loop grows from 32 to 36 states. Each next-state bit has an
 AND-OR over 36 states instead of 32, and each state bit drives 36 columns of
 the follow matrix instead of 32. That is at most one more gate level in each
 of the two rounds and an eighth more load on each state bit, which the 60 ps
 kept at placement in the base revision (Section 5.2) is meant to cover. The
-base lane closed the loop at placement with +114.8 ps in run L5. The select
-stage gains 80 byte comparators (4 tokens, 2 ranges of two bounds, 5 bytes
-of each beat), the run counters and the decision at the previous packet's
-last byte. Its loop through the gap and the counters lies outside
-``grammar_loop`` and has its own register stage.
+design review's trial build at 36 states lost 1.9 ps of loop slack at
+placement against the base lane in the same outline (Hailstone-PPS Design
+Review, Section 2). The boundary token adds no round to the loop. Its round
+on the load path is one AND-OR round in a stage of its own, and on a carried
+packet its decision feeds the pick register of the slot ahead from the
+select stage's counter registers. The select stage's loop through the gap and
+the counters lies outside ``grammar_loop`` and has its own register stage. In
+a carried packet's first beat the boundary decision lies ahead of the beat's
+own selection in that loop. None of these paths has been timed yet, and the
+revision's first placement must show them within the clock.
 
-The revision's lane is estimated from the measured base lane of run L5 and
-the growth of about 8%. The frozen outline is 130.464 x 100.170 um, and the
-die-to-core margins of 2.16 um at the sides and 1.08 um at the top and bottom
-leave a core of 126.144 x 98.010 um (12,363 um2). In run L5 the base lane's
-cells, taps and macros filled 43.3% of a core of 12,368 um2, which is 5,355
-um2. The estimates are listed below.
+The revision's lane is placed in the core of the frozen outline, which is
+126.144 x 98.010 um (12,363 um2). A lower bound of its size comes from the
+design review's trial build, which grew only the grammar and the tables of
+the base lane to 36 states (Hailstone-PPS Design Review, Section 1, row
+R26). Two parts of the revision are added to it at their measured or counted
+size, as listed below.
 
-=============== ============ =========== =================== ===========
-Lane            Placed cells Cell area   Cells, taps, macros Utilization
-=============== ============ =========== =================== ===========
-base, run L5    26,328       4,472 um2   5,355 um2           43.3%
-class-run       about 28,400 4,830 um2   5,713 um2           46.2%
-=============== ============ =========== =================== ===========
+===================================================== ====== ============
+Part                                                  Cells  Area
+===================================================== ====== ============
+trial build, grammar and tables at 36 states, placed  27,547 4,716.0 um2
+CLASS registers, 184 scan flops at 0.3645 um2         184    67.1 um2
+class comparators, synthesized alone                  733    90.7 um2
+lower bound                                           28,464 4,873.8 um2
+===================================================== ====== ============
 
-The class-run lane is thus expected at about 46%, in line with the
-specification's about 47%. These figures are estimates until the revision's
-first placement replaces them.
+With the trial build's 883 um2 of taps and macros the lower bound is 5,757
+um2, which is 46.6% of the core. It leaves out the run counters and their
+copies on the load and end-context paths, the longest-run selection, the
+boundary decision and its round on the load path, the next byte of each beat,
+the boundary event register and the length fields. The revision's lane will
+therefore fill more than 46.6% of the core, near or above the about 47% that
+the specification expects. A lane near 47% is within the flow's reach,
+because the base lane placed at 46.9% of an earlier, smaller outline (run
+record "Runs for the second review's cases", Section 3). The revision's first
+synthesis and placement replace this bound, and the run table records them.
 
-The throughput condition of Section 12.1 holds unchanged with class-run tokens
-enabled. Reported class-run tokens count among the reported tokens of that
-condition, and a beat still makes at most two events. The sustained workload
-with class-run tokens enabled must carry at least 16.0 bytes a cycle.
+The boundary token takes no cycle. The read stage issues one scan beat a
+cycle as in the base revision, the scan core holds no beat back, and the
+grammar applies at most two tokens a cycle. A lane therefore still scans 4
+bytes a cycle, a 64-byte packet still takes 16 scan cycles, and the four
+lanes carry 16.0 bytes a cycle under the condition of Section 12.1. The event
+queue still takes at most one word a beat, and each word holds all events of
+its beat, so the issue reserve, the event capacity and the burst rule of
+Section 12.1 are those of the base revision. A word can hold four items
+instead of three, and the lane sends one item every two cycles as before.
+Reported class-run tokens, boundary tokens among them, count among the
+reported tokens of that condition. The sustained workload with class-run
+tokens enabled must carry at least 16.0 bytes a cycle.
 
 13.8 Cases to verify
 --------------------
 
-The rules above are exercised by the following cases, besides the base
-revision's testbench runs repeated with class-run tokens enabled.
+The revision's testbench repeats the base revision's runs with class-run
+tokens enabled and adds the runs below, each checked against the reference
+model. They are written with the RTL patch.
 
-* A run across a packet boundary that ends at the next packet's first byte
-  (offset 16,383), and one that goes on into the next packet.
-* A run that reaches its maximum inside a packet, at a packet's last byte and
-  across a boundary, and the new run that follows it.
-* Runs at a flow end, shorter and longer than the minimum.
-* A packet with ``pl_flow_new`` on a slot whose flow has a decision left open.
-* A literal token and a run that end at one byte, and a literal token inside
-  a run.
-* Two classes with overlapping ranges whose runs end at one byte, with equal
-  and with different lengths.
-* The first-beat case of Section 13.3, with a run left open at the previous
-  packet's last byte and 2-byte tokens at bytes 0 to 1 and 2 to 3.
-* Disabled settings: minimum 0 or 1, maximum below minimum, no range enabled,
-  and a range with its low bound above its high bound.
-* A program for the base revision, with the class-run registers at 0, which
-  must give the base revision's events.
-* The sustained workload with class-run tokens enabled, at 16.0 bytes a cycle.
+========================= ==========================================================================
+Run                       Case
+========================= ==========================================================================
+``classrun_split``        A flow sent whole and split at each byte from three before to three after
+                          a run's end, with 2-byte literal tokens at bytes 0 to 1 and 2 to 3 of the
+                          second packet. The second packet is carried, takes the lane's copy, is
+                          handed an end context and is loaded. Each split must give the tokens and
+                          states of the whole flow in the same order.
+``classrun_first_beat``   A boundary token and a literal token at bytes 0 to 1, followed by a
+                          literal token and a run that both end at byte 3, and the same with a
+                          3-byte literal token at bytes 2 to 4.
+``classrun_runs``         Runs at their maximum inside a packet, at a packet's last byte and across
+                          a boundary. Runs at a flow end shorter and longer than the minimum. A
+                          literal token inside a run and at its last byte. Two classes with
+                          overlapping ranges whose runs end at one byte, with equal and different
+                          lengths. ``pl_flow_new`` on a slot with an open run, and a class-run
+                          register rewritten while a flow has an open run above the new maximum.
+``classrun_dense_events`` Two runs of different classes end in every beat in reported states, and
+                          every packet's first beat has a boundary token, so first-beat words hold
+                          three events, and one-beat packets also a marker. Every event field is
+                          checked.
+``classrun_event_burst``  The event_burst run with its bursts made of the runs of
+                          classrun_dense_events, at least 16.0 bytes a cycle.
+``classrun_core_reset``   The core_reset run with the reset placed at each edge from the first beat
+                          of a packet with a boundary token until that token's event has left.
+``classrun_registers``    Every address of the revision written and read, ID, FOLLOW_HI bits 31:4,
+                          the reserved 0x403, 0x407, 0x40B and 0x40F, and the disabled settings
+                          (minimum 0 or 1, maximum below minimum, no range enabled, a range with its
+                          low bound above its high bound). A base program with the class-run
+                          registers at 0 must give the base revision's events.
+``classrun_workload``     The sustained workload with class-run tokens enabled and boundary tokens
+                          at packet ends, at least 16.0 bytes a cycle.
+========================= ==========================================================================
 
 
 14. References
