@@ -15,6 +15,7 @@ the following.
 Item              Rule
 ================= ===========================================================================
 utilization       cells, taps and macros over the core: lane 43%, context 46%, within 1.5 points
+aspect ratio      lane outline width over height from 1.27 to 1.33
 keep-out          no row and no cell within MACRO_ROWS_HALO_X and _Y of a macro or partition
 pin sides         every signal port on the edge of its interface, and no port without a rule
 orientation       lane buffer SRAMs face east, event SRAM faces west; lanes 2 and 3 in MX
@@ -54,8 +55,8 @@ The same slice floorplan DEF checked as a placed stage fails, as it must:
 3. Bad inputs
 =============
 
-The script's own test mode (``--make-bad pin`` or ``--make-bad macro`` with
-``--out FILE``) writes a copy of a good DEF with one fault. Three faulty
+The script's own test mode (``--make-bad pin``, ``macro`` or ``outline`` with
+``--out FILE``) writes a copy of a good DEF with one fault. Four faulty
 copies were checked, and each failed with exit status 1 on exactly the item
 that was broken.
 
@@ -65,6 +66,7 @@ Fault                                        Items that failed               Exi
 slice: pl_bytes[0] moved to the east edge    pins pl_* (149): west           1
 slice: u_ctx turned from N to S              partition u_ctx, 4 ctx\_ rows   1
 lane: u_buffer_lo SRAM turned from FN to FS  macro pins face west            1
+lane: die made a tenth taller                aspect ratio                    1
 ============================================ =============================== ======
 
 The lines of the three runs were these.
@@ -85,6 +87,16 @@ The lines of the three runs were these.
 
    turned macro u_buffer.u_buffer_lo.u_sram from FN to FS
    MISS  macro u_buffer.u_buffer_lo.u_sram (FS): pins face west, target east
+   FAIL: 1 missed
+
+The aspect ratio item was added with the lane's outline of 130.464 x 100.170
+um. On the placed lane of that outline it passed at 1.302:1, and on a copy
+written with ``--make-bad outline`` it failed alone:
+
+.. code-block:: text
+
+   made the die 100.170 -> 110.187 um tall
+   MISS  aspect ratio 1.184:1 (130.464 x 110.187 um), target 1.27 to 1.33
    FAIL: 1 missed
 
 4. Not checked

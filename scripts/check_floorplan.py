@@ -19,6 +19,7 @@ GAP_LIMIT_UM = 12.0
 TARGETS = {
     "pps_lane": {
         "utilization": 43.0,
+        "aspect": (1.27, 1.33),
         "top_layer": "M6",
         "supply_layer": "M6",
         "chains": 4,
@@ -296,6 +297,17 @@ def check_utilization(design, masters, site, target):
          f"{100.0 * area / die_area:.1f}% of the outline), target {goal:.1f} +- {UTILIZATION_TOLERANCE}")
 
 
+def check_aspect(design, target):
+    if "aspect" not in target:
+        return
+    low, high = target["aspect"]
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    ratio = width / height
+    item(low <= ratio <= high,
+         f"aspect ratio {ratio:.3f}:1 ({width:.3f} x {height:.3f} um), target {low:.2f} to {high:.2f}")
+
+
 def check_keepouts(design, masters, site, settings):
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
@@ -560,6 +572,13 @@ def make_bad(path, kind, out, target):
         moved = block.replace(placed.group(0), f"{placed.group(1)} ( {x} {y} ) {placed.group(4)}")
         text = text.replace(block, moved)
         print(f"moved pin {name} from the {side} edge to ({x / design.units}, {y / design.units})")
+    elif kind == "outline":
+        # The die grows by a tenth in height, which takes the ratio off target.
+        design = Design(path)
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+        taller = int(die.group(4)) * 11 // 10
+        text = text.replace(die.group(0), f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {die.group(3)} {taller} ) ;")
+        print(f"made the die {design.die[3]:.3f} -> {taller / design.units:.3f} um tall")
     else:
         # The first macro with an orientation target is turned over.
         names = [pattern for pattern, side in target["macro_pins"]] or sorted(target.get("orientations", {}))
@@ -580,7 +599,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
     parser.add_argument("--stage", default="place", choices=STAGES)
-    parser.add_argument("--make-bad", choices=["pin", "macro"], help="write a faulty copy of the DEF to --out and stop")
+    parser.add_argument("--make-bad", choices=["pin", "macro", "outline"], help="write a faulty copy of the DEF to --out and stop")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -595,6 +614,7 @@ def main():
     print(f"check {args.level} at {args.stage}: {args.def_file}")
 
     check_utilization(design, masters, site, target)
+    check_aspect(design, target)
     check_keepouts(design, masters, site, settings)
     check_pin_sides(design, target)
     check_orientations(design, masters, target)
