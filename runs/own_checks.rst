@@ -282,3 +282,32 @@ passed. The verdict covers the paths between registers and macros.
 The idle window is the bench's ``idle_start_ns`` to ``idle_end_ns``; the
 full load is the sum of the sign-off power checks less the macros, with the
 lane counted four times.
+
+
+7. Port paths in flat timing
+============================
+
+Flat timing now judges the port paths too. The top's constraints count each
+port budget from the register nearest the mean clock arrival
+(``at_mean_arrival``), and in a flat session that mean took in every
+partition register. The script now replaces each such reference pin by the
+top's own register nearest the mean of the top's own registers, which is the
+reference that the top's sign-off takes with the partitions as blocks, and
+prints it:
+
+.. code-block:: text
+
+   info  func slow: clock clk: port budgets from u_egress.g_skid[1].data[0][44]$_DFFE_PP_/CLK at 511.0 ps, mean of 3751 top registers 511.0 ps
+   info  func slow: clock reg_clk: port budgets from u_regport.u_sync_ack.sync_stage1$_DFF_P_/CLK at 189.3 ps, mean of 86 top registers 187.2 ps
+
+A copy of the top's constraints with the payload inputs' maximum delay
+raised from 400 to 800 ps was timed on the final netlists of the
+re-outlined layouts with the flow's own parasitics. It failed on the
+payload port paths, as it must, and the unchanged constraints passed on the
+same netlists:
+
+.. code-block:: text
+
+   MISS  setup func slow: worst -345.7 ps, total -49533.1 ps
+   MISS  setup func fast: worst -154.7 ps, total -20081.7 ps
+   FAIL: 2 missed

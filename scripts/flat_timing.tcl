@@ -72,6 +72,66 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 
+# ---------------------------------------------------------------- port budgets
+# The top's constraints count port budgets from the register nearest the
+# mean clock arrival. In a flat session every partition register would join
+# that mean, so each reference pin is replaced by the top's own register
+# nearest the mean of the top's own registers, as the top's sign-off takes it.
+set partitions {u_lane0/* u_lane1/* u_lane2/* u_lane3/* u_ctx/*}
+
+proc top_reference_pin {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach pattern $::partitions {
+      if {[string match $pattern $name]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside || [get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}] $name]
+  }
+  if {[llength $arrivals] == 0} {
+    line "MISS  clock $clock reaches none of the top's own registers"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 2] [lindex $entry 0]}]
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  line [format "info  clock %s: port budgets from %s at %.1f ps, mean of %d top registers %.1f ps" \
+    $clock [lindex $chosen 1] [expr {[lindex $chosen 0] + $mean}] [llength $arrivals] $mean]
+  return [lindex $chosen 2]
+}
+
+proc top_reference_args {words} {
+  set clock_at [lsearch -exact $words -clock]
+  set pin_at   [lsearch -exact $words -reference_pin]
+  if {$clock_at < 0 || $pin_at < 0} {
+    return $words
+  }
+  set clock [lindex $words [expr {$clock_at + 1}]]
+  if {![info exists ::top_reference($clock)]} {
+    set ::top_reference($clock) [top_reference_pin $clock]
+  }
+  lset words [expr {$pin_at + 1}] $::top_reference($clock)
+  return $words
+}
+
+foreach command {set_input_delay set_output_delay} {
+  rename $command ::flat_$command
+  proc $command {args} "::flat_$command {*}\[top_reference_args \$args\]"
+}
+
 # ---------------------------------------------------------------- constraints
 # The top's constraints hold the flat slice. The SRAM views are typical only,
 # so their cells get the 10 % derate that the partitions' constraints give.
@@ -85,16 +145,8 @@ if {$clocks eq "propagated"} {
 }
 
 # ---------------------------------------------------------------- results
-# The port budgets follow the mean clock arrival of the level's registers,
-# which sign-off takes over the top's own registers, with the partitions as
-# blocks. Here every partition register counts as well and moves that mean
-# by about 90 ps at FF, so port paths are printed for information only and
-# the verdict covers the paths between registers and macros, across the
-# partition boundaries.
-line [format "info  with port paths: setup %.1f hold %.1f (judged by each level's own sign-off run)" \
-  [worst_slack -max] [worst_slack -min]]
-set_false_path -from [all_inputs]
-set_false_path -to [all_outputs]
+# Port paths and paths between registers and macros across the partition
+# boundaries are judged alike.
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 line [format "RESULT mode %s corner %s stage %s setup %.1f hold %.1f setup_tns %.1f hold_tns %.1f clocks %s" \
