@@ -455,18 +455,21 @@ taps and macros over the core area.
 =============== ====== ========== ========== ===================== ===========
 Level           Cells  Cell area  Macro area Outline               Utilization
 =============== ====== ========== ========== ===================== ===========
-lane, base      26,328 4,472 um2  843 um2    126.144 x 103.680 um  43.3%
-context         21,215 3,685 um2  11,236 um2 264.288 x 127.170 um  46.3%
+lane, base      26,317 4,467 um2  843 um2    130.464 x 100.170 um  43.3%
+context         21,822 3,821 um2  11,236 um2 272.928 x 123.120 um  46.7%
 =============== ====== ========== ========== ===================== ===========
 
 The lane grew from 95.850 um to 103.680 um tall when its descriptor FIFO went
-from 8 to 32 packets, which keeps it at 43% and puts its ratio at 1.22:1. The
-context partition is as wide as two lanes and the 12 um channel between
-them. With about 8% more cells the class-run lane fills about 46% of the
-same outline.
+from 8 to 32 packets, which put its ratio at 1.22:1. It was then outlined
+again near 1.3:1 at the same area. Its width is a whole number of sites and,
+with the 12 um channel, of M5 tracks, and its height a whole number of rows,
+which gives 130.464 x 100.170 um (13,068.6 um2, 1.302:1). The context
+partition is as wide as two lanes and the channel between them, 272.928 um,
+and 123.120 um tall for the same area as before (33,602.9 um2). The
+revision's lane, with about 8% more cells, is estimated in section 13.
 
-The die is 287.712 x 367.200 um. Its channels are listed below, each at most
-12 um as the specification requires.
+The die is 296.352 x 357.210 um (105,860.9 um2). Its channels are listed
+below, each at most 12 um as the specification requires.
 
 ==================================== ===========
 Channel                              Width
@@ -474,9 +477,9 @@ Channel                              Width
 west edge to lanes and context       11.664 um
 between the two lane columns         12.000 um
 east edge                            11.760 um
-south edge to lanes 2 and 3          9.720 um
+south edge to lanes 2 and 3          11.070 um
 lanes 2 and 3 to context             10.260 um
-context to lanes 0 and 1             10.530 um
+context to lanes 0 and 1             10.260 um
 lanes 0 and 1 to north edge          2.160 um
 ==================================== ===========
 

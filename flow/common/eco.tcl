@@ -76,7 +76,11 @@ read_constraints ""
 repair_design
 read_constraints $timing_mode
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty PNR_HOLD_REPAIR_ARGS]
+
+# Hold buffers go on the driver of a shared net, so without a setup margin
+# they took the context partition's worst setup path from 29.8 ps to 0.6 ps.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  {*}[env_var_or_empty PNR_HOLD_REPAIR_ARGS]
 
 # Only new and resized cells move in legalization: every other cell is
 # locked while it runs.

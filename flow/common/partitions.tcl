@@ -7,11 +7,11 @@
 # and 3 mirrored (MX) under it, so the context partition is as wide as two
 # lanes and the gap between them. Lane width plus gap is a whole number of
 # M5 tracks, so that ctx_ pins line up on both sides of the channel.
-set lane_width     126.144
-set lane_height    103.68
+set lane_width     130.464
+set lane_height    100.17
 set lane_gap        12.0
 set ctx_width      [expr {2 * $lane_width + $lane_gap}]
-set ctx_height     127.17
+set ctx_height     123.12
 
 # Die to core: room on the pin edges for vias up to the layers that cross
 # the SRAMs, with no row that could hold an untapped cell.

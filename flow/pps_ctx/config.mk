@@ -42,7 +42,10 @@ override export DONT_USE_CELLS           = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP
 # ---------------------------------------------------------------- floorplan
 # floorplan.tcl writes outline, SRAM places and pins into FLOORPLAN_DEF.
 export FLOORPLAN_DEF                     = $(LEVEL_BUILD)/outline.def
-export MACRO_ROWS_HALO_X                 = 2.16
+# The banks' pins line their inner edges. The wider keep-out leaves routing
+# room there for the read data of all eight banks, which meets at the
+# response muxes beside bank 3 and overflowed global routing with 2.16 um.
+export MACRO_ROWS_HALO_X                 = 4.32
 export MACRO_ROWS_HALO_Y                 = 1.08
 export PRE_FLOORPLAN_TCL                 = $(FLOW_COMMON)/dont_use.tcl
 export TAPCELL_TCL                       = $(FLOW_COMMON)/tapcell.tcl
@@ -54,8 +57,9 @@ export MAX_ROUTING_LAYER                 = M6
 # ---------------------------------------------------------------- placement
 # The cells fill under a fifth of the room that the banks leave. A low
 # target density spreads them over both bands and the bank channels
-# instead of packing them against the north edge.
-export PLACE_DENSITY                     = 0.35
+# instead of packing them against the north edge or around the response
+# muxes.
+export PLACE_DENSITY                     = 0.30
 
 # The pins are placed with the floorplan, so the first global placement is
 # the timing-driven one. Chains are stitched right after it, four on clk.
@@ -89,6 +93,7 @@ export LEVEL_SDC                         = $(SDC_FILE)
 export CLOCK_REPORT                      = $(LEVEL_BUILD)/cts_clock.txt
 export CTS_SETUP_MARGIN                  = 15
 export HOLD_SLACK_MARGIN                 = 10
+export ECO_SETUP_MARGIN                  = 15
 
 # ---------------------------------------------------------------- global route
 # M5 and M6 carry no cell pin, so they keep less capacity back than M2 to

@@ -86,6 +86,7 @@ export LEVEL_SDC                         = $(SDC_FILE)
 export CLOCK_REPORT                      = $(LEVEL_BUILD)/cts_clock.txt
 export CTS_SETUP_MARGIN                  = 15
 export HOLD_SLACK_MARGIN                 = 10
+export ECO_SETUP_MARGIN                  = 15
 
 # ---------------------------------------------------------------- global route
 # M5 and M6 carry no cell pin, so they keep less capacity back than M2 to
