@@ -5,12 +5,12 @@
 # rebuilds every level. Each step runs even when an earlier one failed, and
 # the summary names every failure; the target fails if any step did.
 
-SIGNOFF_JOBS  ?= 8
-SIGNOFF_STEPS := layouts signoff-pps_lane signoff-pps_ctx signoff-pps_slice \
+SIGNOFF_JOBS  ?= 14
+SIGNOFF_STEPS := layouts signoff-partitions signoff-pps_slice \
                  scan-sim-pps_lane scan-sim-pps_ctx scan-sim-pps_slice xcheck-final \
                  flat-timing idle-power targets
 
-.PHONY: signoff layouts $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff layouts signoff-partitions $(addprefix signoff-,$(LEVELS))
 
 # ---------------------------------------------------------------- layouts
 # Both partitions side by side, their views one corner a session, then the
@@ -21,13 +21,17 @@ layouts:
 	$(MAKE) --no-print-directory final-pps_slice
 
 # ---------------------------------------------------------------- sign-off
-# One whole run at a time, since a run takes most of the memory. The top's
-# run reads the partitions' reports under SIGNOFF_OUT.
+# The top's run takes most of the memory, so it runs alone, and it reads the
+# partitions' reports under SIGNOFF_OUT.
 define signoff_rule
 signoff-$(1):
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --record --out $$(SIGNOFF_OUT)/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
+
+# The two partitions side by side on half the jobs each.
+signoff-partitions:
+	$(MAKE) --no-print-directory -j 2 signoff-pps_lane signoff-pps_ctx SIGNOFF_JOBS=$$(( $(SIGNOFF_JOBS) / 2 ))
 
 # ---------------------------------------------------------------- all steps
 signoff:
