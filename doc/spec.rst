@@ -51,9 +51,31 @@ context     ``pps_ctx``    ``u_ctx``                     18,500        8 ``faker
 top         ``pps_slice``  top                           9,000 own     none
 =========== ============== ============================= ============= ==============================================
 
-The slice has 115,500 planned cells and 20 macros. The class-run revision adds
-about 8% to each lane, for about 123,000 cells in all. The sign-off limits
-allow each level twice its planned cells.
+The slice was planned at 115,500 cells and 20 macros. With ``TOKENS`` at 16,
+the bottom of its range, synthesis gives 125,790 cells and the 20 macros, and
+the final layout holds 175,734 instances, taps included and fill left out.
+The planned sizes are replaced by these measured figures, which
+``scripts/cell_counts.py`` gives from the synthesis reports and the final DEF
+of each level (layouts L6, C6 and R8). The counts below include the macros
+and, at the top, the five partition instances. Logic under synthesis names
+covers the synthesized cells as resized by repair, less the buffers that
+repair removed, plus cells that the flow names after an existing instance.
+
+======= ====== ========= =========================== ====== ========== ============ ============== =======
+Level   Copies Synthesis Logic under synthesis names Taps   Clock tree Hold buffers Repair buffers Placed
+======= ====== ========= =========================== ====== ========== ============ ============== =======
+lane    4      23,957    24,079                      1,514  221        1,228        2,023          29,065
+context 1      16,701    16,056                      3,476  464        4,263        4,244          28,503
+top     1      13,286    12,692                      7,134  322        2,278        8,545          30,971
+slice          125,815   125,064                     16,666 1,670      11,453       20,881         175,734
+======= ====== ========= =========================== ====== ========== ============ ============== =======
+
+Scan adds no cell: every flop is swapped for its scan twin in place, and the
+chains are stitched through the flops' own scan inputs. It adds area instead,
+since a scan flop is larger. Taps are the well taps and the end caps of
+every row, and the top's rows, cut around the five partitions, have the most
+ends. The class-run revision adds about 8% to each lane (section 13). The
+sign-off limits allow each level twice its planned cells.
 
 The number of literal tokens per lane, ``TOKENS``, moves the lane's size most.
 It was planned at 24 and may be set from 16 to 32. It is set once, after the
