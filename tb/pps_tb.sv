@@ -323,10 +323,20 @@ module pps_tb;
   int          rs_burst_left    = 0;
   bit          rs_burst_ready   = 1'b1;
   bit          rs_hold_low      = 1'b0;
+  int          rs_hold_slot     = -1;
+  int          rs_hold_after    = 0;
   bit          rs_offered       = 1'b0;
   bit          rs_taken         = 1'b0;
   logic [63:0] rs_offered_data  = '0;
   int          high_offset_events [4] = '{0, 0, 0, 0};
+
+  // An event of rs_hold_slot waits on rs_data once that slot has had
+  // rs_hold_after events since the hold was set, which stops all events
+  // queued behind it
+  function automatic bit holding_slot();
+    return rs_hold_slot >= 0 && rs_valid === 1'b1 && int'(rs_data[EV_SLOT_LSB +: 11]) == rs_hold_slot &&
+           board.seen.exists(rs_hold_slot) && board.seen[rs_hold_slot].size() >= rs_hold_after;
+  endfunction
 
   function automatic void result_step();
     string message;
@@ -345,7 +355,7 @@ module pps_tb;
       rs_burst_left  = jitter.range(1, rs_burst_max);
     end
     rs_burst_left--;
-    rs_ready = rs_burst_ready && !rs_hold_low;
+    rs_ready = rs_burst_ready && !rs_hold_low && !holding_slot();
 
     rs_offered      = rs_valid === 1'b1;
     rs_taken        = rs_offered && rs_ready;
@@ -863,6 +873,7 @@ module pps_tb;
     rs_burst_max      = 1;
     rs_burst_left     = 0;
     rs_hold_low       = 1'b0;
+    rs_hold_slot      = -1;
     hold_packet       = -1;
     hold_beat         = -1;
     window_first_beat = -1;
@@ -3215,9 +3226,9 @@ module pps_tb;
 
   // --------------------------------------------------------------- flow affinity while packets are in flight
 
-  // Packets of one flow, the first without events. Each packet but the last
-  // ends inside a token that the next one completes.
-  function automatic void affinity_chain(int slot, int lengths [$], ref pps_ref_packet chain [$],
+  // Packets of one flow, with tokens every `gaps[k]` bytes or none for 0.
+  // Each packet but the last ends inside a token that the next one completes.
+  function automatic void affinity_chain(int slot, int lengths [$], int gaps [$], ref pps_ref_packet chain [$],
                                          ref pps_ref_context contexts [$], ref int counts [$]);
     pps_ref_context context_now = null;
     logic [63:0]    events [$];
@@ -3233,7 +3244,7 @@ module pps_tb;
       pps_ref_packet packet = make_packet(slot, step == 0, 1'b0);
 
       length = lengths[step];
-      fill_sparse(packet, length, step == 0 ? 0 : 8);
+      fill_sparse(packet, length, gaps[step]);
       for (int k = 0; k < rest && k < length; k++) begin
         packet.payload[k] = tables.token_byte[token][split + k];
       end
@@ -3253,111 +3264,201 @@ module pps_tb;
     end
   endfunction
 
-  // Flow A shares lane n with a one-beat flow B, and every other lane holds
-  // one one-beat flow. rs_ready is held low, so every flow with an event
-  // stays in flight. A1 has no event and retires, while A2 and A3 are still
-  // queued behind B. A4 and A5 arrive after a delay swept over the trials
-  // and must follow A to lane n. A flow that left the table early would send
-  // A4 to the lane that started a packet longest ago, where it loads A1's
-  // saved context and its events pass A2's and A3's on rs_data.
-  task automatic test_flow_affinity();
-    int delays [6] = '{8, 24, 48, 96, 160, 320};
+  localparam int AFFINITY_FLOWS = 8;
 
-    cycle_limit = 200000;
+  // One-beat single-packet flow with exactly one event
+  function automatic pps_ref_packet single_event_filler();
+    logic [63:0]   events [$];
+    pps_ref_packet packet;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      packet = make_filler(16);
+      void'(events_from(null, packet, events));
+      if (events.size() == 1) begin
+        return packet;
+      end
+    end
+    fail("bench: no one-beat filler with exactly one event");
+    return packet;
+  endfunction
+
+  // A trial puts flow A in table entry `entry` of one lane. With rs_ready
+  // held low, two flows of one event first fill the two-entry result queue
+  // and retire, since a marker leaves its skid buffer once the events ahead
+  // of it have. Every later event then waits in a skid buffer or a lane, so
+  // later flows stay in flight. Filler flows of one beat fill entries 0 to
+  // entry-1 of every lane, and one more each the lanes ranked ahead of the
+  // target, so that A1 goes to the target. A2 and A3 follow A1 there. The
+  // result port is then opened, except that the first event of A2 is held
+  // on rs_data. A1 carries more events than any other lane's fillers, so
+  // every other lane drains and retires its flows, and the target's fillers
+  // and A1 retire too, while A3 at least stays in flight behind the held
+  // event. A4 and A5 must then follow A to its lane. A lane that freed A's
+  // entry at A1's retire would count no flow, and as the lane of the latest
+  // start it would lose A4 to an empty lane, where A4's events pass A2's.
+  task automatic affinity_trial(int trial, int lane, int entry, int delay);
+    int             slot = 64 + 29 * trial;
+    int             rank;
+    int             mark;
+    int             seen_lane;
+    int             lanes [$];
+    int             counts [$];
+    int             waited;
+    bit             found = 1'b0;
+    bit             held  = 1'b0;
+    string          what;
+    pps_ref_packet  chain [$];
+    pps_ref_context contexts [$];
+    pps_ref_packet  batch [$];
+    pps_ref_packet  prime [$];
+    int             prime_lanes [$];
+    logic [63:0]    fresh [$];
+    logic [63:0]    expected [$];
+    logic [63:0]    seen [$];
+    logic [63:0]    events [$];
+    logic [63:0]    flow_events [$];
+
+    what = $sformatf("flow affinity trial %0d, A in entry %0d of lane %0d, A4 sent %0d cycles after A1's last event",
+                     trial, entry, lane, delay);
+
+    // A1 outnumbers every other lane's events, each later packet shows its
+    // lane by an event, and A4 from A3's context differs from a fresh start
+    for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+      affinity_chain(slot, '{random.range(120, 200), random.range(24, 96), random.range(24, 64),
+                             random.range(24, 64), random.range(24, 64)}, '{6, 8, 8, 8, 8},
+                     chain, contexts, counts);
+      void'(events_from(contexts[2], chain[3], expected));
+      fresh_events(chain[3], fresh);
+      found = counts[0] >= entry + 8 && counts[1] > 0 && counts[2] > 0 && counts[1] + counts[2] >= 4 &&
+              counts[3] > 0 && counts[4] > 0 && !same_events(expected, fresh);
+    end
+    if (!found) begin
+      fail($sformatf("bench: %s found no flow with enough events", what));
+      return;
+    end
+    for (int step = 0; step < 5; step++) begin
+      void'(events_from(step == 0 ? null : contexts[step - 1], chain[step], events));
+      foreach (events[k]) flow_events.push_back(events[k]);
+    end
+
+    // The result queue filled
+    rs_hold_low = 1'b1;
+    prime.push_back(single_event_filler());
+    prime.push_back(single_event_filler());
+    predict_lanes(prime, prime_lanes);
+    foreach (prime[k]) begin
+      send(prime[k]);
+    end
+    wait_sent();
+    wait_cycles(64);
+    if (rs_valid !== 1'b1 || board.pending() != 2) begin
+      fail($sformatf("bench: %s: rs_valid %b with %0d events pending after the result queue was filled",
+                     what, rs_valid, board.pending()));
+    end
+
+    // Fillers, then A1, A2 and A3 back to back
+    for (rank = 0; rank < 4 && lane_order[rank] != lane; rank++) begin
+    end
+    for (int k = 0; k < 4 * entry + rank; k++) begin
+      batch.push_back(make_filler(16));
+    end
+    batch.push_back(chain[0]);
+    batch.push_back(chain[1]);
+    batch.push_back(chain[2]);
+    predict_lanes(batch, lanes);
+    if (lanes[batch.size() - 3] != lane) begin
+      fail($sformatf("bench: %s: A1 goes to lane %0d", what, lanes[batch.size() - 3]));
+    end
+
+    mark = seen_count(slot);
+    foreach (batch[k]) begin
+      send(batch[k]);
+    end
+    wait_sent();
+    rs_hold_slot  = slot;
+    rs_hold_after = mark + counts[0];
+    rs_hold_low   = 1'b0;
+
+    // Only A2's and A3's events left, the first of them waiting on rs_data
+    waited = 0;
+    while (!held && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+      held = holding_slot() && board.pending() == counts[1] + counts[2];
+    end
+    if (!held) begin
+      fail($sformatf("bench: %s: the result port never held A2 with all else taken (%0d events pending)",
+                     what, board.pending()));
+    end
+    wait_cycles(delay);
+    send(chain[3]);
+    wait_sent();
+    wait_cycles(32);
+    send(chain[4]);
+    wait_sent();
+    started_on(lane);
+    started_on(lane);
+    wait_cycles(16);
+    if (seen_count(slot) != mark + counts[0]) begin
+      fail($sformatf("bench: %s: A2's events left before A5 was sent", what));
+    end
+    rs_hold_slot = -1;
+    drain(what);
+
+    foreach (prime[k]) begin
+      batch.push_front(prime[1 - k]);
+      lanes.push_front(prime_lanes[1 - k]);
+    end
+    for (int k = 0; k + 3 < batch.size(); k++) begin
+      if (!board.packet_lane.exists(batch[k].id) || board.packet_lane[batch[k].id] != lanes[k]) begin
+        miss($sformatf("%s: filler %0d ran on %s, the dispatch rule gives lane %0d", what, k,
+                       lane_text(board.packet_lane.exists(batch[k].id) ? board.packet_lane[batch[k].id] : -1),
+                       lanes[k]));
+      end
+    end
+    for (int step = 0; step < 5; step++) begin
+      seen_lane = board.packet_lane.exists(chain[step].id) ? board.packet_lane[chain[step].id] : -1;
+      if (seen_lane != lane) begin
+        miss($sformatf("%s: A%0d ran on %s while A had packets in flight on lane %0d", what, step + 1,
+                       lane_text(seen_lane), lane));
+      end
+    end
+
+    // The scoreboard checks each event, this the flow as a whole
+    seen_since(slot, mark, seen);
+    if (!same_results(seen, flow_events)) begin
+      miss($sformatf("%s: A gave %s, the reference gives %s", what, events_text(seen, 6), events_text(flow_events, 6)));
+    end
+    note($sformatf("%s: %0d fillers, %0d events of A", what, batch.size() - 5, seen.size()));
+  endtask
+
+  // Every table entry of every lane, the target lane taken in rank order
+  task automatic test_flow_affinity();
+    int delays [4] = '{4, 16, 48, 120};
+    int trial = 0;
+
+    cycle_limit = 300000;
     tables.randomize_tables(random, '{8'h41, 8'h42, 8'h43, 8'h44, 8'h45, 8'h46, 8'h47, 8'h48}, 0, 40, 25, 70);
     write_tables();
     set_control(1'b1, 1'b1);
 
-    foreach (delays[trial]) begin
-      int             slot = 600 + 17 * trial;
-      int             lane;
-      int             seen_lane;
-      int             mark;
-      int             lanes [$];
-      int             counts [$];
-      bit             found = 1'b0;
-      string          what = $sformatf("flow affinity trial %0d, A4 %0d cycles after A3", trial, delays[trial]);
-      pps_ref_packet  chain [$];
-      pps_ref_context contexts [$];
-      pps_ref_packet  batch [$];
-      logic [63:0]    expected [$];
-      logic [63:0]    stale [$];
-      logic [63:0]    fresh [$];
-      logic [63:0]    seen [$];
-      logic [63:0]    events [$];
-      logic [63:0]    flow_events [$];
+    for (int entry = 0; entry < AFFINITY_FLOWS; entry++) begin
+      bit done [4] = '{0, 0, 0, 0};
 
-      // A4 from A1's context, or from none, gives other events than from A3's
-      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
-        affinity_chain(slot, '{random.range(40, 64), random.range(24, 160), random.range(24, 64),
-                               random.range(24, 64), random.range(24, 64)}, chain, contexts, counts);
-        void'(events_from(contexts[2], chain[3], expected));
-        void'(events_from(contexts[0], chain[3], stale));
-        fresh_events(chain[3], fresh);
-        found = counts[0] == 0 && counts[1] + counts[2] >= 4 && counts[3] > 0 && counts[4] > 0 &&
-                contexts[0].state != contexts[2].state &&
-                !same_events(expected, stale) && !same_events(expected, fresh);
-      end
-      if (!found) begin
-        fail($sformatf("bench: %s found no flow whose A4 shows the context", what));
-        continue;
-      end
-      for (int step = 1; step < 5; step++) begin
-        void'(events_from(contexts[step - 1], chain[step], events));
-        foreach (events[k]) flow_events.push_back(events[k]);
-      end
+      for (int turn = 0; turn < 4; turn++) begin
+        int lane = -1;
 
-      // A1, three single-beat flows, B, A2 and A3 back to back
-      batch.push_back(chain[0]);
-      for (int k = 0; k < 4; k++) begin
-        batch.push_back(make_filler(16));
-      end
-      batch.push_back(chain[1]);
-      batch.push_back(chain[2]);
-      predict_lanes(batch, lanes);
-      lane = lanes[0];
-      if (lanes[4] != lane) begin
-        fail($sformatf("bench: %s: B goes to lane %0d, not to A's lane %0d", what, lanes[4], lane));
-      end
-
-      mark = seen_count(slot);
-      rs_hold_low = 1'b1;
-      foreach (batch[k]) begin
-        send(batch[k]);
-      end
-      wait_sent();
-      wait_cycles(delays[trial]);
-      send(chain[3]);
-      wait_sent();
-      wait_cycles(64);
-      send(chain[4]);
-      wait_sent();
-      started_on(lane);
-      wait_cycles(200);
-      drain(what);
-
-      for (int k = 1; k < batch.size(); k++) begin
-        if (!board.packet_lane.exists(batch[k].id) || board.packet_lane[batch[k].id] != lanes[k]) begin
-          miss($sformatf("%s: packet %0d of the batch ran on %s, the dispatch rule gives lane %0d", what, k,
-                         lane_text(board.packet_lane.exists(batch[k].id) ? board.packet_lane[batch[k].id] : -1),
-                         lanes[k]));
+        foreach (lane_order[rank]) begin
+          if (lane < 0 && !done[lane_order[rank]]) begin
+            lane = lane_order[rank];
+          end
         end
+        done[lane] = 1'b1;
+        affinity_trial(trial, lane, entry, delays[trial % 4]);
+        trial++;
       end
-      for (int step = 1; step < 5; step++) begin
-        seen_lane = board.packet_lane.exists(chain[step].id) ? board.packet_lane[chain[step].id] : -1;
-        if (seen_lane != lane) begin
-          miss($sformatf("%s: A%0d ran on %s while A had packets in flight on lane %0d", what, step + 1,
-                         lane_text(seen_lane), lane));
-        end
-      end
-
-      // The scoreboard reports each event, this the flow as a whole
-      seen_since(slot, mark, seen);
-      if (!same_results(seen, flow_events)) begin
-        miss($sformatf("%s: A gave %s, the reference gives %s", what, events_text(seen, 6), events_text(flow_events, 6)));
-      end
-      note($sformatf("%s: lane %0d, %0d events of A", what, lane, seen.size()));
     end
+    note($sformatf("flow affinity: %0d trials, A in every entry of every lane", trial));
   endtask
 
   // --------------------------------------------------------------- event bursts at full rate
