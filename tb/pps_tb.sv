@@ -366,6 +366,12 @@ module pps_tb;
     end
   end
 
+  // One-cycle rst_n pulse: pulse_step counts the falling edges from the one
+  // that lowers rst_n, so E0 follows step 0 and E2 follows step 2
+  bit  pulse_request = 1'b0;
+  int  pulse_step    = -1;
+  int  pulse_resets  = 0;
+
   // ==========================================================================
   // Idle window and saves
   // ==========================================================================
@@ -515,6 +521,12 @@ module pps_tb;
       return;
     end
 
+    // Junk beats at E1 and E2 of a one-cycle pulse, which the reset drops
+    if (pulse_step == 1 || pulse_step == 2) begin
+      drive_idle_payload(1'b1);
+      return;
+    end
+
     if (sending == null && send_queue.size() > 0) begin
       sending   = send_queue.pop_front();
       send_beat = 0;
@@ -646,6 +658,36 @@ module pps_tb;
       access_blocked = 1'b0;
     end
 
+    if (pulse_request) begin
+      pulse_request = 1'b0;
+      rst_n = 1'b0;
+      send_queue.delete();
+      sending = null;
+      pulse_step = 0;
+    end else if (pulse_step >= 0) begin
+      pulse_step++;
+      if (pulse_step == 1) begin
+        rst_n = 1'b1;
+      end
+    end
+
+    // First falling edge after E2: everything in flight is gone, and no
+    // transfer may follow until enable is written and new beats arrive
+    if (pulse_step == 3) begin
+      pulse_step = -1;
+      pulse_resets++;
+      if (pl_ready !== 1'b0 || rs_valid !== 1'b0) begin
+        fail($sformatf("pl_ready %b rs_valid %b after E2 of a one-cycle rst_n pulse", pl_ready, rs_valid));
+      end
+      board.clear();
+      rs_offered          = 1'b0;
+      beats_since_reset   = 0;
+      packets_since_reset = 0;
+      events_since_reset  = 0;
+      quiet_payload = !enable_write_raised();
+      quiet_results = 1'b1;
+    end
+
     if (!rst_n && core_low_edges >= 3) begin
       if (!core_reset_active) begin
         core_reset_active   = 1'b1;
@@ -762,6 +804,10 @@ module pps_tb;
     rg_we    = jitter.chance(50);
     rg_addr  = 12'(jitter.next());
     rg_wdata = jitter.next();
+  endfunction
+
+  function automatic bit enable_write_raised();
+    return host_phase == HOST_REQUEST && rg_we && rg_addr == REG_CONTROL && rg_wdata[0];
   endfunction
 
   task automatic raise_request(bit write, logic [11:0] address, logic [31:0] data);
@@ -4445,6 +4491,211 @@ module pps_tb;
     drain("answered reset traffic");
   endtask
 
+  // --------------------------------------------------------------- one-cycle core reset pulse
+
+  typedef enum int {SHORT_READ_CONTROL, SHORT_READ_BEATS, SHORT_READ_STATUS, SHORT_READ_TABLE,
+                    SHORT_WRITE_CONTROL, SHORT_WRITE_TABLE} short_access_t;
+
+  function automatic string short_text(short_access_t kind);
+    case (kind)
+      SHORT_READ_CONTROL:  return "read of CONTROL";
+      SHORT_READ_BEATS:    return "read of BEATS";
+      SHORT_READ_STATUS:   return "read of STATUS";
+      SHORT_READ_TABLE:    return "table read";
+      SHORT_WRITE_CONTROL: return "write of CONTROL.enable";
+      default:             return "table write";
+    endcase
+  endfunction
+
+  // Short packets on the busy slots, so that every lane is finishing
+  // packets and sending events, until one is half sent with events pending
+  task automatic short_traffic(const ref int busy_slots [$], input string what);
+    int waited = 0;
+
+    repeat (80) begin
+      int            slot   = busy_slots[random.range(0, busy_slots.size() - 1)];
+      pps_ref_packet packet = make_packet(slot, !model.flow_open(slot) || random.chance(5), random.chance(10));
+
+      fill_alphabet(packet, random.range(8, 96), 6, 20);
+      send(packet);
+    end
+    while (!(beats_since_reset > 60 && sending != null && send_beat > 0 && board.pending() > 0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (sending == null || send_beat == 0 || board.pending() == 0) begin
+      fail($sformatf("bench: %s: no packet half sent with events pending", what));
+    end
+  endtask
+
+  // rst_n low from one falling edge of clk to the next, so that one rising
+  // edge samples it, in mid-packet. The access starts in the first reg_clk
+  // cycle after rst_n rises, reaches the core after E2 and must wait for the
+  // release, so its outcome is the state after the reset.
+  task automatic short_case(short_access_t kind, const ref int idle_slots [$], const ref int busy_slots [$]);
+    logic [11:0]   address;
+    logic [31:0]   old_value;
+    logic [31:0]   new_value;
+    logic [31:0]   read_data;
+    logic [31:0]   value;
+    logic          error;
+    logic [1:0]    control;
+    string         what = $sformatf("one-cycle rst_n pulse, then a %s", short_text(kind));
+    pps_ref_packet packet;
+
+    address   = (kind == SHORT_WRITE_TABLE) ? REG_STATE_BASE + 12'(random.range(0, STATES - 1))
+                                            : REG_TOKEN_BASE + 12'(4 * random.range(0, tables.tokens - 1));
+    old_value = tables.read(address);
+    new_value = old_value ^ ((32'h0000_0155 ^ 32'(random.next())) & defined_bits(address));
+    control   = {random.chance(50) ? 1'b1 : 1'b0, 1'b1};
+
+    short_traffic(busy_slots, what);
+    note($sformatf("%s: pulse after %0d beats, %0d events pending", what, beats_since_reset, board.pending()));
+    pulse_request = 1'b1;
+    @(negedge rst_n);
+    @(posedge rst_n);
+    case (kind)
+      SHORT_READ_CONTROL:  register_access(1'b0, REG_CONTROL, jitter.next(), read_data, error);
+      SHORT_READ_BEATS:    register_access(1'b0, REG_BEATS, jitter.next(), read_data, error);
+      SHORT_READ_STATUS:   register_access(1'b0, REG_STATUS, jitter.next(), read_data, error);
+      SHORT_READ_TABLE:    register_access(1'b0, address, jitter.next(), read_data, error);
+      SHORT_WRITE_CONTROL: register_access(1'b1, REG_CONTROL, {30'h0, control}, read_data, error);
+      default:             register_access(1'b1, address, new_value, read_data, error);
+    endcase
+
+    case (kind)
+      SHORT_READ_CONTROL: begin
+        if (error !== 1'b0 || read_data[1:0] !== 2'b00) begin
+          miss($sformatf("%s: rg_err %b rg_rdata %08h, expected CONTROL cleared by the reset", what, error, read_data));
+        end
+      end
+      SHORT_READ_BEATS: begin
+        if (error !== 1'b0 || read_data !== 32'h0) begin
+          miss($sformatf("%s: rg_err %b rg_rdata %08h, expected BEATS cleared by the reset", what, error, read_data));
+        end
+      end
+      SHORT_READ_STATUS: begin
+        if (error !== 1'b0 || (read_data & defined_bits(REG_STATUS)) !== 32'h0) begin
+          miss($sformatf("%s: rg_err %b rg_rdata %08h, expected an idle slice after the reset", what, error, read_data));
+        end
+      end
+      SHORT_READ_TABLE: begin
+        if (error !== 1'b0 || (read_data & defined_bits(address)) !== old_value) begin
+          miss($sformatf("%s: rg_err %b rg_rdata %08h from %03h, expected %08h kept over the reset", what, error,
+                         read_data, address, old_value));
+        end
+      end
+      SHORT_WRITE_CONTROL: begin
+        if (error !== 1'b0 || read_data !== 32'h0) begin
+          miss($sformatf("%s: rg_err %b rg_rdata %08h, expected 0 and 0", what, error, read_data));
+        end
+        register_read(REG_CONTROL, value);
+        if (value[1:0] !== control) begin
+          miss($sformatf("%s: CONTROL reads %0d, not the %0d written after the release", what, value[1:0], control));
+        end
+        control_value       = control;
+        model.unexpected_en = control[1];
+      end
+      default: begin
+        // Accepted, since the reset leaves enable 0 and the slice idle
+        if (error !== 1'b0 || read_data !== 32'h0) begin
+          miss($sformatf("%s: rg_err %b rg_rdata %08h, expected an accepted write", what, error, read_data));
+        end
+        register_read(address, value);
+        if ((value & defined_bits(address)) !== (new_value & defined_bits(address))) begin
+          miss($sformatf("%s: %03h reads %08h, not the %08h written after the release", what, address, value,
+                         new_value & defined_bits(address)));
+        end
+        tables.write(address, new_value);
+      end
+    endcase
+
+    if (kind != SHORT_WRITE_CONTROL) begin
+      if (pl_ready !== 1'b0) begin
+        miss($sformatf("%s: pl_ready %b with no write of CONTROL.enable since the reset", what, pl_ready));
+      end
+      set_control(1'b1, control[1]);
+    end
+    check_counters(what);
+    check_some_tables(3, what);
+
+    // Flows in flight at E0 start again, the idle ones go on from their saves
+    foreach (busy_slots[k]) begin
+      model.flows.delete(busy_slots[k]);
+    end
+    foreach (idle_slots[k]) begin
+      packet = make_packet(idle_slots[k], 1'b0, 1'b0);
+      fill_alphabet(packet, random.range(8, 80), 6, 10);
+      send(packet);
+    end
+    repeat (20) begin
+      random_packet(busy_slots, 6, 20);
+    end
+    drain(what);
+  endtask
+
+  // rst_n low inside the low phase of clk, so that no rising edge samples
+  // it: traffic, counters and CONTROL go on as if it had not happened
+  task automatic glitch_case(const ref int idle_slots [$], const ref int busy_slots [$]);
+    string what = "rst_n pulse between two rising edges";
+
+    short_traffic(busy_slots, what);
+    @(negedge clk);
+    #(clk_period_ns * 0.1);
+    rst_n = 1'b0;
+    #(clk_period_ns * 0.25);
+    rst_n = 1'b1;
+    wait_cycles(16);
+    register_check(REG_CONTROL, {30'h0, control_value}, {what, ", CONTROL in traffic"});
+    drain(what);
+    register_check(REG_CONTROL, {30'h0, control_value}, {what, " CONTROL"});
+    foreach (idle_slots[k]) begin
+      pps_ref_packet packet = make_packet(idle_slots[k], 1'b0, 1'b0);
+      fill_alphabet(packet, random.range(8, 80), 6, 10);
+      send(packet);
+    end
+    drain(what);
+  endtask
+
+  task automatic test_short_reset();
+    int            idle_slots [$];
+    int            busy_slots [$];
+    pps_ref_packet packet;
+
+    // Every accepted token reports, so that events are pending at each pulse
+    cycle_limit = 300000;
+    payload_noise = 1'b1;
+    alphabet_tables(6, 10);
+    for (int j = 0; j < STATES; j++) begin
+      tables.state_report[j] = 1'b1;
+    end
+    write_tables();
+    set_control(1'b1, 1'b1);
+    rs_ready_percent  = 70;
+    rs_burst_max      = 20;
+    valid_gap_percent = 10;
+    for (int k = 0; k < 6; k++) begin
+      idle_slots.push_back(40 + 9 * k);
+    end
+    for (int k = 0; k < 10; k++) begin
+      busy_slots.push_back(520 + 8 * k + k % 3);
+    end
+
+    // Flows opened and saved before the pulses, with no packet in flight at any E0
+    foreach (idle_slots[k]) begin
+      packet = make_packet(idle_slots[k], 1'b1, 1'b0);
+      fill_alphabet(packet, random.range(20, 120), 6, 10);
+      send(packet);
+    end
+    drain("short reset, idle flows opened");
+
+    glitch_case(idle_slots, busy_slots);
+    for (int kind = SHORT_READ_CONTROL; kind <= SHORT_WRITE_TABLE; kind++) begin
+      short_case(short_access_t'(kind), idle_slots, busy_slots);
+    end
+    note($sformatf("one pulse between edges and %0d one-cycle pulses", pulse_resets));
+  endtask
+
   // --------------------------------------------------------------- enable cleared inside a packet
 
   // Holds a packet before beat `beat` and clears CONTROL.enable. The beat
@@ -4758,6 +5009,7 @@ module pps_tb;
       "answered_reset":     test_answered_reset();
       "disable_mid_packet": test_disable_mid_packet();
       "egress_edges":       test_egress_edges();
+      "short_reset":        test_short_reset();
       default:              fail({"unknown test ", name});
     endcase
   endtask
@@ -4775,6 +5027,11 @@ module pps_tb;
     for (int k = 0; k <= run_name.len(); k++) begin
       if (k == run_name.len() || run_name[k] == ",") begin
         run_tests.push_back(run_name.substr(start, k - 1));
+        // The entry list is at sign-off's twelve, so the one-cycle pulses
+        // run in the core_reset entry
+        if (run_tests[run_tests.size() - 1] == "core_reset") begin
+          run_tests.push_back("short_reset");
+        end
         start = k + 1;
       end
     end
