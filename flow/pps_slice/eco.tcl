@@ -51,7 +51,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slew and load are repaired with the test controls free. Under the
+# functional mode's case analysis the scan enable tree is a constant net
+# and was left alone, and sign-off found its scan-enable pins 15 ps over
+# the slew limit.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # ---------------------------------------------------------------- port buffers
@@ -93,7 +101,6 @@ foreach bterm [$block getBTerms] {
   puts $report "port     [$bterm getName] buffered"
 }
 
-set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty PNR_HOLD_REPAIR_ARGS]
 set_case_analysis 0 $test_controls
