@@ -211,6 +211,76 @@ short record in this folder.
      - 0
      - 3,252 um2
      - ``signoff_runs.rst``
+   * - C5
+     - context
+     - ECO
+     - +0.6 ps
+     - 0
+     - +10.1 ps
+     - 4 edges
+     - 0
+     - 3,708 um2 (placed)
+     - ``outline_runs.rst``
+   * - L6
+     - lane
+     - ECO
+     - +55.9 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 4,467 um2 (placed)
+     - ``outline_runs.rst``
+   * - C6
+     - context
+     - ECO
+     - +4.2 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 3,821 um2 (placed)
+     - ``outline_runs.rst``
+   * - R8
+     - slice
+     - ECO
+     - +28.1 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - see record
+     - ``outline_runs.rst``
+   * - L6
+     - lane
+     - sign-off, clean clone
+     - +57.5 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 4,626 um2
+     - ``signoff_runs.rst``
+   * - C6
+     - context
+     - sign-off, clean clone
+     - +6.1 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0
+     - 4,071 um2
+     - ``signoff_runs.rst``
+   * - R8
+     - slice
+     - sign-off, clean clone (FAIL: slew)
+     - met
+     - 0
+     - met
+     - 0
+     - not run
+     - see record
+     - ``signoff_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts) and ``ci_checks.rst`` (the placement gate).

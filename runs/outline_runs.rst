@@ -30,18 +30,18 @@ and C6, and the top on their views is R8. The flow's figures are below,
 setup at SS and hold at FF in mode ``func``, with the flow's own
 extraction after routing.
 
-=============================== ============ ============
-Lane                            Run L5       Run L6
-=============================== ============ ============
-Outline                         126.1 x 103.7 130.5 x 100.2
-Cells placed                    26,328       26,317
-Utilization                     43.3%        43.3%
-Setup at placement              +48.8 ps     +70.5 ps
-grammar_loop at placement       +114.8 ps    +133.3 ps
-grammar_loop at global route    not recorded +60.1 ps
-Setup, hold after the ECO       +29.4, +10.1 +55.9, +10.1
-grammar_loop after the ECO      +40.0 ps     +72.7 ps
-=============================== ============ ============
+============================ =============== ===============
+Lane                         Run L5          Run L6
+============================ =============== ===============
+Outline                      126.1 x 103.7   130.5 x 100.2
+Cells placed                 26,328          26,317
+Utilization                  43.3%           43.3%
+Setup at placement           +48.8 ps        +70.5 ps
+grammar_loop at placement    +114.8 ps       +133.3 ps
+grammar_loop at global route not recorded    +60.1 ps
+Setup, hold after the ECO    +29.4, +10.1 ps +55.9, +10.1 ps
+grammar_loop after the ECO   +40.0 ps        +72.7 ps
+============================ =============== ===============
 
 Placed setup and loop slack both came out higher than in L5. The paths of
 the two runs were not compared one by one, so no cause is given for it.
@@ -92,16 +92,16 @@ as C4 had, and in C5 that took the worst setup path from +29.8 ps to
 +0.6 ps with hold buffers on the driver of a shared net. The ECO's hold
 repair now keeps a setup margin of 15 ps (the top's keeps 5 ps).
 
-=============================== ============ ============
-Context partition               Run C5       Run C6
-=============================== ============ ============
-Cells placed                    21,382       21,822
-Utilization                     46.4%        46.7%
-Setup at placement              +65.3 ps     +59.4 ps
-Overflow at global route        4 edges      0
-Setup, hold before the ECO      +29.8, -12.5 -1.5, +0.8
-Setup, hold after the ECO       +0.6, +10.1  +4.2, +9.6
-=============================== ============ ============
+========================== =============== =============
+Context partition          Run C5          Run C6
+========================== =============== =============
+Cells placed               21,382          21,822
+Utilization                46.4%           46.7%
+Setup at placement         +65.3 ps        +59.4 ps
+Overflow at global route   4 edges         0
+Setup, hold before the ECO +29.8, -12.5 ps -1.5, +0.8 ps
+Setup, hold after the ECO  +0.6, +10.1 ps  +4.2, +9.6 ps
+========================== =============== =============
 
 The worst setup path of C6 after the ECO runs from ``ctx2_req_data[74]``,
 budgeted from the mean clock arrival, through five hold buffers into lane

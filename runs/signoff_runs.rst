@@ -192,9 +192,10 @@ the other flow, and A's fourth and fifth packets must follow A to its lane
 with the events of the reference model. The run fails on a copy of the RTL
 in which every entry of every lane's table is freed at its flow's first
 retire, on seeds 1 to 6, and passes on the RTL on seeds 1 to 8. The draw's
-mutant, read from the mutated netlist, changes only entry 3 of lane 3, and
+mutant, read from the mutated netlist, changes only one entry of lane 3, and
 the run puts A in entry 0 or 1 of its lane, so mutant 91 still survived the
-runs of section 5. A sweep of A over every entry of every lane's table is
+runs of section 5. (This record first named that entry 3; the mutated term
+compares the retiring flow with 4, so it is entry 4, as section 6 shows.) A sweep of A over every entry of every lane's table is
 the next change to the bench.
 
 5. Runs with the flow_affinity run
@@ -211,3 +212,116 @@ partition ran side by side at 7 jobs each (35 and 32 minutes), the top then at
    SIGNOFF PASS pps_lane-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS pps_ctx: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS pps_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+
+6. Clean runs of the re-outlined layouts
+========================================
+
+With the lane outlined at 1.302:1, ``make signoff SIGNOFF_JOBS=14`` was run
+from a fresh clone with an empty build folder and an empty HOME, at commit
+``1270f3b``. It built every level to GDS (layouts L6, C6 and R8 in
+``outline_runs.rst``) in 851 s and ran the two partitions side by side on 7
+jobs each, in 2,796 s. Both passed, with the die area goals judged:
+
+.. code-block:: text
+
+   pass  slack     setup/func/SS: 0.057493 ns (at least 0), in_valid to clockgate$_1016/ENA
+   pass  slack     hold/func/SS: 0.009114 ns (at least 0), cfg_addr[10] to u_input.cfg_addr_q[10]$_DFFE_PP_/D
+   pass  ir        drop/VDD: 0.70614 % (at most 1), 4.94 mV at u_events.u_event_ram.u_sram (124.124, 82.464)
+   pass  goals     die_area_um2/max: 13069 (at most 13209)
+   SIGNOFF PASS pps_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   pass  slack     setup/func/SS: 0.006099 ns (at least 0), ctx2_req_data[74] to g_lane[2].u_queue.in_data[74]$_DFFE_PP_/D
+   pass  slack     hold/func/FF: 0.004987 ns (at least 0), g_lane[3].u_queue.in_slot[2]$_DFFE_PP_/QN to g_lane[3].u_queue.entry_slot[3][2]$_DFFE_PP_/D
+   pass  ir        drop/VSS: 0.338 % (at most 1), 2.37 mV at clkbuf_leaf_0_clk (47.142, 63.18)
+   pass  goals     die_area_um2/max: 33603 (at most 33946)
+   SIGNOFF PASS pps_ctx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The context partition's worst setup path is the port path of
+``outline_runs.rst`` section 2, with five hold buffers behind the input
+buffer. The top's run failed on electrical alone, among the checks that had
+ended when it was stopped at 1,779 s (DRC, LVS, levels and goals had not
+ended):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 199 s
+        fail slew/func/SS: 39 pins over; worst u_feed2.in_slot[3]$_DFFE_PP_/SE 0.3345 ns (at most 0.32)
+        fail slew/shift/SS: 39 pins over; worst u_feed2.in_slot[3]$_DFFE_PP_/SE 0.3345 ns (at most 0.32)
+
+The pins are the scan enables of one feed's registers. The top's ECO ran
+``repair_design`` under the functional mode's case analysis, in which the
+scan enable tree is a constant net, so that tree was never repaired after
+routing. The partitions' ECO already frees ``scan_en`` and ``test_mode``
+for it, and the top's now does the same (commit ``459d8f0``). The same top
+built in the working build folder had passed electrical, and its placement
+differs from the clean clone's from the first placement on, with the same
+floorplan and inputs. The flow repeats exactly in one folder, so the
+placement is taken to depend on the checkout's path, which was not looked
+into further.
+
+The bench changes of commits ``41ec32e`` to ``02fe167`` (section 7) change
+every level's bench, so the clean clone was brought to commit ``654dde3``
+and ``make signoff`` was run again in it. The layout step kept the
+partitions, whose inputs had not changed, and redid the top from its ECO.
+
+7. Bench changes for the survivors
+==================================
+
+Four changes to the bench answer the survivors of section 4 and the short
+reset. The entry list stays at twelve.
+
+- ``flow_affinity`` now sweeps flow A over every flow-table entry 0 to 7 of
+  every lane (32 trials). Fillers with events in flight take the entries
+  below A's while ``rs_ready`` is held low. On the mutated netlist mutant 91
+  fails trial 16, A in entry 4 of lane 3: "A4 ran on no lane (it gave no
+  event) while A had packets in flight on lane 3". On copies of the RTL that
+  free one chosen lane and entry early, the first failing trial was that
+  lane and entry in all 32 cases.
+- A probe bound to the kit's clock gate cell checks that every root and
+  skid clock gate is closed once a STATUS read has found the slice idle,
+  with no payload, register access or reset since, and every run ends with
+  such a 32-cycle window. Mutants 24, 25 and 94 fail it in all twelve
+  entries ("top root gate open with nothing to do: enable 1, test enable
+  0"). The lane's draw survivor 15 is caught by it too.
+- Saves are counted against the accepted packets without ``pl_flow_end``,
+  at the context partition's request ports and, where those ports are not
+  in the netlist, at the banks. Mutant 31 fails it in 11 of 12 entries
+  ("save of slot 246 at a context bank (bank 6), but no packet of an open
+  flow on that slot awaits a save").
+- ``short_reset``, inside the ``core_reset`` entry, pulses ``rst_n`` once
+  between two rising edges of ``clk``, which must change nothing, and then
+  six times for one clock period across one rising edge in traffic. Each of
+  those pulses meets a register access started in the first ``reg_clk``
+  cycle after ``rst_n`` rises, which must get the outcome after release.
+  It fails on every seed on a copy of the RTL whose reset root needs two
+  low samples, and the between-edges part on a copy with an asynchronous
+  clear in the synchronizer.
+
+Where each probe binds:
+
+================================= ================== ========== ==========
+Design                            Clock gate probe   Port probe Bank probe
+================================= ================== ========== ==========
+RTL, every level                  all 10 gates       yes        yes
+slice mutated netlist             all 10 gates       no (flat)  yes
+lane mutated netlist              all 10 gates       yes        yes
+slice gate-level runs             partition gates    yes        yes
+lane gate-level runs              all but the lane's yes        yes
+context partition gate-level runs all but its own    yes        yes
+================================= ================== ========== ==========
+
+A level's own clock gates are therefore not checked in its own gate-level
+runs, whose netlists are flat. The probes bind by module name into the
+design, which sign-off's bench rules ("doesn't reach inside dut") may be
+read to exclude; sign-off's bench check passed with them, and no other way
+was found for the bench to see a gate's enable at the pins. A copy of the
+RTL with no reset stretch at all was not caught by ``short_reset`` (seeds
+1, 2 and 4 to 7), and the specification sets no minimum stretch, so
+mutant 107 stays a survivor. On seed 8 the ``core_reset``, ``power_up``
+and ``registers`` entries fail, with the bench before these changes too
+("no event from lane 0 after a core reset with full lanes"). Their random
+tables give few events on that seed; the cause was not found, and sign-off
+runs the entries on their own seeds, where they pass.
+
+The twelve entries take 18.7 s on the RTL, against 15.4 s before.
