@@ -11,76 +11,77 @@ contexts) and the top (`pps_slice`).
 
 <img src="doc/images/pps_slice_place.png" alt="Placed slice" width="320">
 
-The picture shows the placed slice of top run R7 (`runs/review_runs.rst`),
+The picture shows the placed slice of top run R8 (`runs/outline_runs.rst`),
 with the lanes and the context partition as their placed abstracts; the
 ingress is green, the feeds magenta, the egress yellow and the register
 port cyan.
 
 ## Status
 
-Every level is at full size and has been built from RTL to GDS in one clean
-build folder, then run through a whole `signoff run` in both modes (`func`
-and `shift`). Every level is signed off: SIGNOFF PASS for `pps_lane`,
-`pps_ctx` and `pps_slice`, the top's with the partitions' reports current,
-and the project's own checks pass (`make targets`, `make flat-timing`,
-`make idle-power`, the scan and four-state runs). The RTL is frozen at
-commit `dd2edae`. Figures come from one build of the layouts (partitions
-from commit `b28d55d`, the top from `7b3dc63`, whose layout inputs are those
-of the head, rebuilt identical at `c1abf44`) and from the whole sign-off runs
-of commit `64c3c8c`, whose bench has the `flow_affinity` run, named in each
-row; figures at placement rest on ideal clocks and are estimates.
+The lane was outlined again at 130.464 x 100.170 um (1.302:1) and every
+level rebuilt on the new outlines (runs L6, C6 and R8 in
+`runs/outline_runs.rst`). From a fresh clone at commit `1270f3b`, one
+`make signoff` built every level to GDS and gave SIGNOFF PASS for `pps_lane`
+and `pps_ctx`, with the locked die area goals judged. The top failed on the
+slew of 39 scan-enable pins (334.5 ps against 320 ps), which the top's ECO
+now repairs (commit `459d8f0`). The bench then gained the checks for the
+listed mutant survivors and the short reset, which changes every level's
+bench, so `make signoff` is being run again at commit `654dde3` in the same
+clone. **The top is not signed off on the new outlines yet**, and the
+figures of the earlier outlines (signed off at `64c3c8c`) no longer describe
+the layouts. Figures below name their run; those at placement rest on ideal
+clocks and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +39.1 ps, hold +7.7 ps, IR 0.67%, 33.5 mW | `runs/signoff_runs.rst` |
-| Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +20.4 ps, hold +7.1 ps, IR 0.22%, 36.2 mW | `runs/signoff_runs.rst` |
-| Top, whole sign-off | SIGNOFF PASS | PASS: setup +4.3 ps, hold +6.7 ps, IR 1.63% VDD and 1.83% VSS, 182.2 mW (fourth run; the third failed on a stale lane report) | `runs/signoff_runs.rst` |
-| Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off bench, `+test=workload` |
-| Throughput, bursts of 128 events a lane | at least 16.0 bytes a cycle | 16.000 | `+test=event_burst` |
-| Grammar loop at placement | +60 ps or better | +114.8 ps (+40.0 ps after routing) | `runs/review_runs.rst` |
+| Lane, whole sign-off | SIGNOFF PASS | PASS at `1270f3b`: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, section 6 |
+| Context partition, whole sign-off | SIGNOFF PASS | PASS at `1270f3b`: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, section 6 |
+| Top, whole sign-off | SIGNOFF PASS | FAIL at `1270f3b` on scan-enable slew (fixed, run again at `654dde3`) | `runs/signoff_runs.rst`, section 6 |
+| Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,861 um2 | sign-off goals, `runs/outline_runs.rst` |
+| Lane aspect ratio | 1.27 to 1.33 | 1.302 | `make check-floorplan-pps_lane` |
 | Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
-| Context utilization | 46% | 46.3% | `runs/partition_place.rst` |
+| Context utilization | 46% | 46.7% | `runs/outline_runs.rst` |
 | Channels | 12 um or less | 12.0 um widest | `make check-floorplan-pps_slice` |
-| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top 100% and 99.2% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, top 27 and 16 | sign-off mutants |
-| Static drop, top | 2% a rail | 1.63% VDD, 1.83% VSS | sign-off ir, `runs/signoff_runs.rst` |
-| Static drop, levels added | 3% a rail | 2.30% VDD, 2.49% VSS (top and the larger partition drop) | `make targets` |
-| SLVT share | 35% or less | lane 2.9%, context 4.6%, top 15.4%, slice 5.0% | `make targets` |
-| Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | `make targets` |
-| Idle power | 15% of full load or less | 5.6% (2.80 mW against 49.85 mW) | `make idle-power`, `make targets` |
-| Flat timing across the levels | setup and hold met | setup +3.6 ps (SS), hold +6.7 ps (FF), both modes | `make flat-timing` |
-| Scan shift through every chain | every chain intact | PASS at every level on the final netlists | `make scan-sim-LEVEL` |
-| Four-state reset check | no control output unknown | PASS on the RTL and the final netlists | `make xcheck`, `make xcheck-final` |
+| Global route overflow | none | 0 at every level | `runs/outline_runs.rst` |
+| Grammar loop at placement | +60 ps or better | +133.3 ps (+72.7 ps after the ECO) | `runs/outline_runs.rst` |
+| Cells against the plan | about 116,000 planned | 125,790 synthesized, 175,734 placed with taps, clock trees, hold and repair buffers | `doc/spec.rst` section 2, `scripts/cell_counts.py` |
+| Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off bench, `+test=workload` |
+| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100% (`1270f3b`) | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20 (`1270f3b`) | sign-off mutants |
+| Flat timing across the levels, port paths judged | setup and hold met | setup +28.1 ps, hold +10.1 ps on the flow's parasitics (R8) | `runs/own_checks.rst`, section 7 |
+| CI | about 20 minutes | 17.9 minutes | `bash .ci/run` |
 
-Open items stand in `signoff/pending` with their figures; none is open at
-present. The following gaps are known and not yet closed:
+Open items stand in `signoff/pending` with their figures; none is listed
+while the second run goes on. The following gaps are known:
 
-- No bench run pulses `rst_n` low for fewer than about four edges of `clk`.
-- The slice's control mutant 91 frees entry 3 of lane 3's flow table at its
-  flow's first retire. The `flow_affinity` run catches the same fault when
-  every entry of every lane has it, but puts its flow in entry 0 or 1, so
-  the mutant survives until the run sweeps every entry (`runs/signoff_runs.rst`, section 4). The
-  control draw passes at 16 of 20.
-- Flat timing judges the paths between registers and macros. Port paths are
-  left to each level's own sign-off run (`runs/own_checks.rst`, section 6).
-- Global routing of the context partition and of the top ends with one gcell
-  edge one track over its adjusted capacity, with free tracks on it.
-  Detailed routing and DRC are clean.
+- The bench's clock-gate and save probes bind by module name into the
+  design, which sign-off's bench rules may be read to exclude; a level's own
+  clock gates are not checked in its own flat gate-level runs
+  (`runs/signoff_runs.rst`, section 7).
+- A reset root with no stretch passes `short_reset`, and the specification
+  sets no minimum stretch, so the top's mutant 107 stays a survivor.
+- On seed 8 the `core_reset`, `power_up` and `registers` entries fail, with
+  the bench before the survivor changes too; the cause was not found.
+- The top's placement differs between checkouts in different folders with
+  the same inputs; in one folder the flow repeats exactly.
+- The context partition's worst setup path (+6.1 ps) is a port path with
+  five hold buffers, which the budget from the mean clock arrival calls for.
 
-The RTL was frozen at commit `dd2edae`, once the runs above had called for
-their last changes and coverage passed at every level. From here an RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit. The class-run revision has not been started.
+The RTL of the base revision is frozen at commit `dd2edae`. The class-run
+revision is specified (`doc/spec.rst` section 13, review rows R20 to R27 in
+`doc/design_review.rst`) and its RTL is a patch in `eco/`, which `make
+classrun-src` applies to a copy; its lane synthesizes to 30,087 cells, and
+its bench, layout and sign-off are not done yet.
 
 ## Outlines
 
-The outlines below are those of the frozen RTL, as built.
+The outlines below are frozen for both revisions.
 
 | Level | Die (um) | Die (um2) | Core (um) | Core (um2) |
 |---|---|---|---|---|
-| `pps_lane` | 126.144 x 103.680 | 13,078.6 | 121.824 x 101.520 | 12,367.6 |
-| `pps_ctx` | 264.288 x 127.170 | 33,609.5 | 259.956 x 125.010 | 32,497.1 |
-| `pps_slice` | 287.712 x 367.200 | 105,647.8 | 285.552 x 365.040 | 104,237.9 |
+| `pps_lane` | 130.464 x 100.170 | 13,068.6 | 126.144 x 98.010 | 12,363.4 |
+| `pps_ctx` | 272.928 x 123.120 | 33,602.9 | 268.596 x 120.960 | 32,489.4 |
+| `pps_slice` | 296.352 x 357.210 | 105,860.9 | 294.192 x 355.050 | 104,452.9 |
 
 ## Layout of the repository
 
@@ -114,7 +115,8 @@ never committed.
 | `make scan-sim-LEVEL`, `make xcheck`, `make flat-timing`, `make targets`, `make idle-power` | the project's own checks of what sign-off does not measure (`runs/own_checks.rst`) |
 | `make model` | both protocol models (needs the Debian package `rumur`) |
 | `make layouts` | every level to GDS: both partitions, their views, then the top |
-| `make signoff` | `make layouts`, a whole sign-off run of each level, then the scan, four-state, flat timing, idle power and target checks, with a summary of every failure |
+| `make signoff` | `make layouts`, a whole sign-off run of each level (the two partitions side by side, then the top), then the scan, four-state, flat timing, idle power and target checks, with a summary of every failure |
+| `make classrun-src` | the class-run revision's sources: the frozen RTL, bench and design files with the patches of `eco/` applied, under `build/classrun/src/` |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
 The test command is `bash .ci/run`. It runs the targets of `make ci` side by
