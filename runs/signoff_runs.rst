@@ -268,8 +268,9 @@ partitions, whose inputs had not changed, and redid the top from its ECO.
 7. Bench changes for the survivors
 ==================================
 
-Four changes to the bench answer the survivors of section 4 and the short
-reset. The entry list stays at twelve.
+Four changes to the bench answered the survivors of section 4 and the short
+reset, and two of them were taken out again, as given below. The entry list
+stays at twelve.
 
 - ``flow_affinity`` now sweeps flow A over every flow-table entry 0 to 7 of
   every lane (32 trials). Fillers with events in flight take the entries
@@ -278,17 +279,14 @@ reset. The entry list stays at twelve.
   event) while A had packets in flight on lane 3". On copies of the RTL that
   free one chosen lane and entry early, the first failing trial was that
   lane and entry in all 32 cases.
-- A probe bound to the kit's clock gate cell checks that every root and
-  skid clock gate is closed once a STATUS read has found the slice idle,
-  with no payload, register access or reset since, and every run ends with
-  such a 32-cycle window. Mutants 24, 25 and 94 fail it in all twelve
-  entries ("top root gate open with nothing to do: enable 1, test enable
-  0"). The lane's draw survivor 15 is caught by it too.
-- Saves are counted against the accepted packets without ``pl_flow_end``,
-  at the context partition's request ports and, where those ports are not
-  in the netlist, at the banks. Mutant 31 fails it in 11 of 12 entries
-  ("save of slot 246 at a context bank (bank 6), but no packet of an open
-  flow on that slot awaits a save").
+- A probe bound to the kit's clock gate cell checked that every root and
+  skid clock gate is closed once a STATUS read has found the slice idle.
+  Mutants 24, 25 and 94 failed it in all twelve entries ("top root gate
+  open with nothing to do: enable 1, test enable 0").
+- Saves were counted against the accepted packets without ``pl_flow_end``
+  at the context partition's request ports and at its banks. Mutant 31
+  failed it in 11 of 12 entries ("save of slot 246 at a context bank
+  (bank 6), but no packet of an open flow on that slot awaits a save").
 - ``short_reset``, inside the ``core_reset`` entry, pulses ``rst_n`` once
   between two rising edges of ``clk``, which must change nothing, and then
   six times for one clock period across one rising edge in traffic. Each of
@@ -298,30 +296,28 @@ reset. The entry list stays at twelve.
   low samples, and the between-edges part on a copy with an asynchronous
   clear in the synchronizer.
 
-Where each probe binds:
+Both probes bind by module name into the design, and sign-off's design
+check refuses that. The second clean run at ``654dde3`` failed it at both
+partitions:
 
-================================= ================== ========== ==========
-Design                            Clock gate probe   Port probe Bank probe
-================================= ================== ========== ==========
-RTL, every level                  all 10 gates       yes        yes
-slice mutated netlist             all 10 gates       no (flat)  yes
-lane mutated netlist              all 10 gates       yes        yes
-slice gate-level runs             partition gates    yes        yes
-lane gate-level runs              all but the lane's yes        yes
-context partition gate-level runs all but its own    yes        yes
-================================= ================== ========== ==========
+.. code-block:: text
 
-A level's own clock gates are therefore not checked in its own gate-level
-runs, whose netlists are flat. The probes bind by module name into the
-design, which sign-off's bench rules ("doesn't reach inside dut") may be
-read to exclude; sign-off's bench check passed with them, and no other way
-was found for the bench to see a gate's enable at the pins. A copy of the
-RTL with no reset stretch at all was not caught by ``short_reset`` (seeds
-1, 2 and 4 to 7), and the specification sets no minimum stretch, so
-mutant 107 stays a survivor. On seed 8 the ``core_reset``, ``power_up``
-and ``registers`` entries fail, with the bench before these changes too
-("no event from lane 0 after a core reset with full lanes"). Their random
-tables give few events on that seed; the cause was not found, and sign-off
-runs the entries on their own seeds, where they pass.
+   FAIL  design       13 of 14 items passed, 97 s
+        fail bench/inside: 3 places where the bench reaches inside the design: tb/pps_tb.sv:182 bind ICGx1_ASAP7_75t_R, tb/pps_tb.sv:184 bind pps_ctx, tb/pps_tb.sv:191 bind fakeram_256x128
 
-The twelve entries take 18.7 s on the RTL, against 15.4 s before.
+Both probes were therefore taken out again (commit following ``654dde3``),
+and the run was stopped. A clock gate's enable and a save of a closed flow
+show at no pin of the slice, the RTL is frozen, so no assertion can be added
+there, and the bench may not look inside. Mutants 24, 25, 94 and 31 stay
+survivors for that reason. The ``flow_affinity`` sweep and ``short_reset``
+stay in the bench.
+
+A copy of the RTL with no reset stretch at all was not caught by
+``short_reset`` (seeds 1, 2 and 4 to 7), and the specification sets no
+minimum stretch, so mutant 107 stays a survivor. On seed 8 the
+``core_reset``, ``power_up`` and ``registers`` entries fail, with the bench
+before these changes too ("no event from lane 0 after a core reset with full
+lanes"). Their random tables give few events on that seed; the cause was not
+found, and sign-off runs the entries on their own seeds, where they pass.
+
+With the probes, the twelve entries took 18.7 s on the RTL, against 15.4 s before.

@@ -4,192 +4,6 @@
 
 `timescale 1ns/1ps
 
-// ============================================================================
-// Probes bound into the slice
-// ============================================================================
-
-// The probes bind by module name, to the kit's clock-gate cell, to the
-// context banks and to pps_ctx. The gate-level runs flatten the netlist of
-// the level under test and keep no cell by name, so the gate probe checks
-// every root and skid gate on RTL and on the mutated netlists, but at a
-// gate level only the gates of the partitions that stay RTL: the lanes' and
-// the context partition's at the top, all but the lanes' at the lane, all
-// but the context partition's at the context partition. The port probe
-// finds no pps_ctx in the top's mutated netlist, which is flat, and the
-// bank probe binds everywhere. The run's end lists what each probe checked,
-// and an idle window that never opens fails the run.
-package pps_probe_pkg;
-
-  typedef enum int {SAVE_PORT, SAVE_BANK} save_point_t;
-
-  // ---------------------------------------------------------------- clock gates
-  string  gate_name    [$];
-  longint gate_checked [$];
-  bit     gate_faulted [$];
-  bit     gate_window  = 1'b0;
-  string  gate_faults  [$];
-
-  // Digit that follows `key` in a path, or -1
-  function automatic int digit_after(string path, string key);
-    for (int k = 0; k + key.len() < path.len(); k++) begin
-      if (path.substr(k, k + key.len() - 1) == key && path[k + key.len()] >= "0" && path[k + key.len()] <= "9") begin
-        return path[k + key.len()] - "0";
-      end
-    end
-    return -1;
-  endfunction
-
-  function automatic bit contains(string path, string key);
-    for (int k = 0; k + key.len() <= path.len(); k++) begin
-      if (path.substr(k, k + key.len() - 1) == key) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // Root gates of the top, the lanes and the context partition, and the
-  // egress skid gates; any other gate cell is left unchecked
-  function automatic int add_gate(string path);
-    string label;
-
-    if (contains(path, "skid_gate")) begin
-      label = $sformatf("egress skid gate %0d", digit_after(path, "g_skid["));
-    end else if (contains(path, "root_gate") && digit_after(path, "lane") >= 0) begin
-      label = $sformatf("lane %0d root gate", digit_after(path, "lane"));
-    end else if (contains(path, "root_gate") && contains(path, "ctx")) begin
-      label = "context partition root gate";
-    end else if (contains(path, "root_gate")) begin
-      label = "top root gate";
-    end else begin
-      return -1;
-    end
-    gate_name.push_back(label);
-    gate_checked.push_back(0);
-    gate_faulted.push_back(1'b0);
-    return gate_name.size() - 1;
-  endfunction
-
-  // One report per gate and idle window
-  function automatic void gate_sample(int index, logic enable, logic test_enable);
-    if (!gate_window) begin
-      gate_faulted[index] = 1'b0;
-      return;
-    end
-    gate_checked[index]++;
-    if ((enable | test_enable) !== 1'b0 && !gate_faulted[index]) begin
-      gate_faulted[index] = 1'b1;
-      gate_faults.push_back($sformatf("%s open with nothing to do: enable %b, test enable %b",
-                                      gate_name[index], enable, test_enable));
-    end
-  endfunction
-
-  // ---------------------------------------------------------------- saves
-  // Saves owed per slot, one for every accepted packet without
-  // pl_flow_end, against the saves seen at each point
-  int    save_owed   [2048];
-  int    save_made   [2][2048];
-  int    save_probes [2] = '{0, 0};
-  longint save_count [2] = '{0, 0};
-  bit    save_judged = 1'b0;
-  string save_faults [$];
-
-  function automatic string point_name(save_point_t point);
-    return point == SAVE_PORT ? "the context partition's request port" : "a context bank";
-  endfunction
-
-  function automatic void save_clear();
-    for (int slot = 0; slot < 2048; slot++) begin
-      save_owed[slot]    = 0;
-      save_made[0][slot] = 0;
-      save_made[1][slot] = 0;
-    end
-  endfunction
-
-  function automatic void save_seen(save_point_t point, int slot, string where);
-    if (!save_judged) begin
-      return;
-    end
-    save_count[point]++;
-    if (save_made[point][slot] >= save_owed[slot]) begin
-      save_faults.push_back($sformatf("save of slot %0d at %s (%s), but no packet of an open flow on that slot awaits a save",
-                                      slot, point_name(point), where));
-    end else begin
-      save_made[point][slot]++;
-    end
-  endfunction
-
-endpackage
-
-// Samples at the rising edge the enable that the cell latched
-module pps_gate_probe (
-  input logic CLK,
-  input logic ENA,
-  input logic SE
-);
-  int index = -1;
-
-  initial index = pps_probe_pkg::add_gate($sformatf("%m"));
-
-  always @(posedge CLK) begin
-    if (index >= 0) begin
-      pps_probe_pkg::gate_sample(index, ENA, SE);
-    end
-  end
-endmodule
-
-module pps_save_port_probe (
-  input logic        clk,
-  input logic [3:0]  valid,
-  input logic [3:0]  write,
-  input logic [43:0] slots
-);
-  initial pps_probe_pkg::save_probes[pps_probe_pkg::SAVE_PORT]++;
-
-  always @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (valid[lane] === 1'b1 && write[lane] === 1'b1) begin
-        pps_probe_pkg::save_seen(pps_probe_pkg::SAVE_PORT, int'(slots[11 * lane +: 11]),
-                                 $sformatf("ctx%0d_req", lane));
-      end
-    end
-  end
-endmodule
-
-// The bank is slot[2:0] and the word slot[10:3]
-module pps_save_bank_probe (
-  input logic       clk,
-  input logic       ce_in,
-  input logic       we_in,
-  input logic [7:0] addr_in
-);
-  int bank = -1;
-
-  initial begin
-    bank = pps_probe_pkg::digit_after($sformatf("%m"), "bank");
-    if (bank >= 0) begin
-      pps_probe_pkg::save_probes[pps_probe_pkg::SAVE_BANK]++;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (bank >= 0 && ce_in === 1'b1 && we_in === 1'b1) begin
-      pps_probe_pkg::save_seen(pps_probe_pkg::SAVE_BANK, int'({addr_in, 3'(bank)}), $sformatf("bank %0d", bank));
-    end
-  end
-endmodule
-
-bind ICGx1_ASAP7_75t_R pps_gate_probe u_gate_probe (.CLK(CLK), .ENA(ENA), .SE(SE));
-
-bind pps_ctx pps_save_port_probe u_save_probe (
-  .clk   (clk),
-  .valid ({ctx3_req_valid, ctx2_req_valid, ctx1_req_valid, ctx0_req_valid}),
-  .write ({ctx3_req_write, ctx2_req_write, ctx1_req_write, ctx0_req_write}),
-  .slots ({ctx3_req_slot, ctx2_req_slot, ctx1_req_slot, ctx0_req_slot})
-);
-
-bind fakeram_256x128 pps_save_bank_probe u_save_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
-
 module pps_tb;
 
   import pps_pkg::*;
@@ -373,67 +187,6 @@ module pps_tb;
   int  pulse_resets  = 0;
 
   // ==========================================================================
-  // Idle window and saves
-  // ==========================================================================
-
-  // The gates must be closed once the slice has been read idle and neither
-  // payload, nor a register access, nor a reset has come since. The access
-  // counts until the host sees rg_ack fall, and GATE_SETTLE adds a lane's
-  // scan drain after a table access.
-  localparam int GATE_SETTLE = SCAN_LATENCY + 2;
-  localparam int GATE_WINDOW = 32;
-
-  // Saves are not judged from rst_n falling until SAVE_SETTLE cycles after
-  // it rises, which covers the synchronizer and the stretched reset copies
-  localparam int SAVE_SETTLE = 16;
-
-  longint last_payload_cycle = 0;
-  longint last_port_cycle    = 0;
-  longint last_reset_cycle   = 0;
-  longint last_core_cycle    = 0;
-  longint idle_known_cycle   = -1;
-  longint gate_window_cycles = 0;
-  bit     reset_seen_low     = 1'b0;
-
-  function automatic void track_probes();
-    bit idle;
-
-    // Idle window
-    if (!rst_n || !reg_rst_n) begin
-      last_reset_cycle = cycle;
-    end
-    if (rg_req !== 1'b0 || rg_ack !== 1'b0) begin
-      last_port_cycle = cycle;
-    end
-    if (pl_valid !== 1'b0) begin
-      last_payload_cycle = cycle;
-    end
-    idle = checks_on && idle_known_cycle > last_payload_cycle && idle_known_cycle > last_reset_cycle
-         && cycle - last_reset_cycle > GATE_SETTLE && cycle - last_port_cycle > GATE_SETTLE
-         && scan_en === 1'b0 && test_mode === 1'b0;
-    pps_probe_pkg::gate_window = idle;
-    if (idle) begin
-      gate_window_cycles++;
-    end
-    while (pps_probe_pkg::gate_faults.size() > 0) begin
-      fail(pps_probe_pkg::gate_faults.pop_front());
-    end
-
-    // Saves
-    if (!rst_n && !reset_seen_low) begin
-      pps_probe_pkg::save_clear();
-    end
-    reset_seen_low = !rst_n;
-    if (!rst_n) begin
-      last_core_cycle = cycle;
-    end
-    pps_probe_pkg::save_judged = checks_on && cycle - last_core_cycle > SAVE_SETTLE;
-    while (pps_probe_pkg::save_faults.size() > 0) begin
-      fail(pps_probe_pkg::save_faults.pop_front());
-    end
-  endfunction
-
-  // ==========================================================================
   // Payload driver
   // ==========================================================================
 
@@ -552,9 +305,6 @@ module pps_tb;
     if (send_beat == 0) begin
       packet_first_cycle[sending.id] = cycle;
       quiet_results = 1'b0;
-      if (!sending.flow_end) begin
-        pps_probe_pkg::save_owed[sending.slot]++;
-      end
     end
     if (beats_total == window_first_beat) begin
       window_first_cycle = cycle;
@@ -725,7 +475,6 @@ module pps_tb;
 
     payload_step();
     result_step();
-    track_probes();
 
     if (cycle - test_start_cycle > cycle_limit && !run_over) begin
       fail($sformatf("watchdog: %0d cycles", cycle - test_start_cycle));
@@ -1124,52 +873,6 @@ module pps_tb;
     if ((status & defined_bits(REG_STATUS)) !== 32'h0) begin
       fail($sformatf("%s: STATUS %08h when not busy", what, status));
     end
-    if (status[0] === 1'b0) begin
-      if (last_payload_cycle < request_raised_cycle) begin
-        idle_known_cycle = cycle;
-      end
-      check_saves(what);
-    end
-  endtask
-
-  // Every accepted packet without pl_flow_end has been saved once at each
-  // point that a probe watches
-  function automatic void check_saves(string what);
-    int shown = 0;
-
-    if (!pps_probe_pkg::save_judged) begin
-      return;
-    end
-    for (int point = 0; point < 2; point++) begin
-      if (pps_probe_pkg::save_probes[point] == 0) begin
-        continue;
-      end
-      for (int slot = 0; slot < 2048; slot++) begin
-        if (pps_probe_pkg::save_made[point][slot] != pps_probe_pkg::save_owed[slot] && shown < 4) begin
-          fail($sformatf("%s: slot %0d made %0d saves at %s, its packets without pl_flow_end owe %0d", what, slot,
-                         pps_probe_pkg::save_made[point][slot], pps_probe_pkg::point_name(pps_probe_pkg::save_point_t'(point)),
-                         pps_probe_pkg::save_owed[slot]));
-          shown++;
-        end
-      end
-    end
-  endfunction
-
-  // With nothing left to do, every root gate must close. The window opens
-  // GATE_SETTLE cycles after the STATUS read that finds the slice idle.
-  task automatic idle_gates(string what);
-    longint opened_at;
-    int     waited = 0;
-
-    wait_not_busy(what);
-    opened_at = gate_window_cycles;
-    while (gate_window_cycles - opened_at < GATE_WINDOW && waited < 4 * (GATE_SETTLE + GATE_WINDOW)) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (gate_window_cycles - opened_at < GATE_WINDOW) begin
-      fail($sformatf("bench: %s: the idle window stayed shut", what));
-    end
   endtask
 
   task automatic check_counters(string what);
@@ -1257,29 +960,11 @@ module pps_tb;
   // Run end
   // ==========================================================================
 
-  // What the bound probes checked in this design
-  function automatic void probe_account();
-    string text = "";
-
-    foreach (pps_probe_pkg::gate_name[k]) begin
-      text = {text, $sformatf("; %s %0d", pps_probe_pkg::gate_name[k], pps_probe_pkg::gate_checked[k])};
-    end
-    if (pps_probe_pkg::gate_name.size() == 0) begin
-      note("clock gates: no gate cell instance in this design (flattened netlist), gate checks not run");
-    end else begin
-      note($sformatf("clock gates: idle cycles checked, %0d in all%s", gate_window_cycles, text));
-    end
-    note($sformatf("saves: %0d checked at the request ports (%0d probes), %0d at the banks (%0d probes)",
-                   pps_probe_pkg::save_count[0], pps_probe_pkg::save_probes[0],
-                   pps_probe_pkg::save_count[1], pps_probe_pkg::save_probes[1]));
-  endfunction
-
   task automatic finish_run();
     run_over = 1'b1;
     if (errors == 0 && board != null && board.pending() > 0) begin
       fail($sformatf("%0d expected events not seen at the end:%s", board.pending(), board.describe_pending(4)));
     end
-    probe_account();
     $display("SUMMARY test %s seed %0d cycles %0d packets %0d beats %0d events %0d accesses %0d core resets %0d errors %0d",
              test_name, seed, cycle, packets_total, beats_total, events_total, accesses,
              core_resets_seen, errors);
@@ -5050,7 +4735,6 @@ module pps_tb;
       test_start_cycle = cycle;
       errors_before    = errors;
       run_test(test_name);
-      idle_gates({test_name, " end"});
       $display("TEST %s errors %0d cycles %0d", test_name, errors - errors_before, cycle - test_start_cycle);
     end
     test_name = run_name;
