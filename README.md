@@ -26,8 +26,9 @@ and `pps_ctx`, with the locked die area goals judged. The top failed on the
 slew of 39 scan-enable pins (334.5 ps against 320 ps), which the top's ECO
 now repairs (commit `459d8f0`). The bench then gained the checks for the
 listed mutant survivors and the short reset, which changes every level's
-bench, so `make signoff` is being run again at commit `654dde3` in the same
-clone. **The top is not signed off on the new outlines yet**, and the
+bench, so `make signoff` is being run again in the same clone, after two of
+those bench checks were taken out again because sign-off's design check
+refuses a bench that binds inside the design. **The top is not signed off on the new outlines yet**, and the
 figures of the earlier outlines (signed off at `64c3c8c`) no longer describe
 the layouts. Figures below name their run; those at placement rest on ideal
 clocks and are estimates.
@@ -36,7 +37,7 @@ clocks and are estimates.
 |---|---|---|---|
 | Lane, whole sign-off | SIGNOFF PASS | PASS at `1270f3b`: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, section 6 |
 | Context partition, whole sign-off | SIGNOFF PASS | PASS at `1270f3b`: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, section 6 |
-| Top, whole sign-off | SIGNOFF PASS | FAIL at `1270f3b` on scan-enable slew (fixed, run again at `654dde3`) | `runs/signoff_runs.rst`, section 6 |
+| Top, whole sign-off | SIGNOFF PASS | FAIL at `1270f3b` on scan-enable slew (fixed and run again) | `runs/signoff_runs.rst`, section 6 |
 | Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,861 um2 | sign-off goals, `runs/outline_runs.rst` |
 | Lane aspect ratio | 1.27 to 1.33 | 1.302 | `make check-floorplan-pps_lane` |
 | Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
@@ -54,10 +55,12 @@ clocks and are estimates.
 Open items stand in `signoff/pending` with their figures; none is listed
 while the second run goes on. The following gaps are known:
 
-- The bench's clock-gate and save probes bind by module name into the
-  design, which sign-off's bench rules may be read to exclude; a level's own
-  clock gates are not checked in its own flat gate-level runs
-  (`runs/signoff_runs.rst`, section 7).
+- The top's mutants 24, 25 and 94 only hold a clock gate open, and 31 only
+  adds a save of a closed flow. Bench probes on the gates' enables and on
+  the saves caught all four, but sign-off's design check refuses a bench
+  that binds inside the design, and the RTL is frozen, so they stay
+  survivors (`runs/signoff_runs.rst`, section 7). Mutant 91 is now caught
+  by the `flow_affinity` sweep over every flow-table entry.
 - A reset root with no stretch passes `short_reset`, and the specification
   sets no minimum stretch, so the top's mutant 107 stays a survivor.
 - On seed 8 the `core_reset`, `power_up` and `registers` entries fail, with
