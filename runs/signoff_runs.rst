@@ -321,3 +321,32 @@ lanes"). Their random tables give few events on that seed; the cause was not
 found, and sign-off runs the entries on their own seeds, where they pass.
 
 With the probes, the twelve entries took 18.7 s on the RTL, against 15.4 s before.
+
+8. Third clean run
+==================
+
+With the two bench probes taken out, ``make signoff SIGNOFF_JOBS=14`` was
+run again in the clean clone at commit ``c8a5cc2``. The layout step kept
+every level (9 s), and the partitions passed as in section 6, with the
+same figures, in 2,521 s side by side. The top passed every check that had
+ended after 2,416 s, electrical among them, but failed the rtl check:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2094 s
+        fail registers: 16 of 3827 registers' next states differ from the RTL: u_ingress.flow_count[2][0], u_ingress.flow_count[2][1], u_ingress.flow_count[2][2], u_ingress.flow_count[2][3], u_ingress.flow_count[2][4] and 11 more
+        note: 7 registers of the RTL have no partner: u_ingress.flow_packets[3][29], u_ingress.flow_packets[3][28], u_ingress.flow_packets[3][11], u_ingress.flow_packets[3][10], u_ingress.flow_packets[3][5] and 2 more
+        note: 7 registers of the final netlist have no partner: u_ingress.flow_packets[2][7][4], u_ingress.flow_packets[2][7][5], u_ingress.flow_packets[3][3][4], u_ingress.flow_packets[3][3][5], u_ingress.flow_packets[3][6][4] and 2 more
+        note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+``flow_packets`` is an array of 6-bit in-flight counters, four lanes of
+eight entries. The check reads seven bits of it from the RTL under a
+flattened index (``[3][29]`` for lane 3, entry 4, bit 5) and finds the
+final netlist's registers under ``[lane][entry][bit]``, which synthesis
+wrote and which every later netlist keeps. All seven are bits 4 and 5 of a
+counter. The 16 registers that differ are the flow counts and valid bits
+that read those counters. The RTL has not changed since its freeze, the
+synthesized top netlist is the one whose final netlist passed the rtl check
+at ``64c3c8c``, and the equiv check, which compares this final netlist with
+that synthesized netlist, passed in this run. The equivalence checker's
+proof of the final netlist against the RTL was started to decide it.

@@ -20,24 +20,24 @@ port cyan.
 
 The lane was outlined again at 130.464 x 100.170 um (1.302:1) and every
 level rebuilt on the new outlines (runs L6, C6 and R8 in
-`runs/outline_runs.rst`). From a fresh clone at commit `1270f3b`, one
-`make signoff` built every level to GDS and gave SIGNOFF PASS for `pps_lane`
-and `pps_ctx`, with the locked die area goals judged. The top failed on the
-slew of 39 scan-enable pins (334.5 ps against 320 ps), which the top's ECO
-now repairs (commit `459d8f0`). The bench then gained the checks for the
-listed mutant survivors and the short reset, which changes every level's
-bench, so `make signoff` is being run again in the same clone, after two of
-those bench checks were taken out again because sign-off's design check
-refuses a bench that binds inside the design. **The top is not signed off on the new outlines yet**, and the
-figures of the earlier outlines (signed off at `64c3c8c`) no longer describe
-the layouts. Figures below name their run; those at placement rest on ideal
+`runs/outline_runs.rst`). From a fresh clone with an empty build folder,
+`make signoff` built every level to GDS at commit `1270f3b`. The top then
+failed on scan-enable slew, which its ECO now repairs, and the bench gained
+the `flow_affinity` sweep and the short reset run, so `make signoff` was run
+again in that clone at commit `c8a5cc2`, keeping the partitions' layouts,
+whose inputs had not changed. At `c8a5cc2` `pps_lane` and `pps_ctx` give
+SIGNOFF PASS with the locked die area goals judged. **The top is not signed
+off**: its run at `c8a5cc2` fails the rtl check, which finds no partner for
+seven bits of the ingress's flow-table counters
+(`runs/signoff_runs.rst`, section 8); every other check that had ended by
+then passed. Figures below name their run; those at placement rest on ideal
 clocks and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lane, whole sign-off | SIGNOFF PASS | PASS at `1270f3b`: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, section 6 |
-| Context partition, whole sign-off | SIGNOFF PASS | PASS at `1270f3b`: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, section 6 |
-| Top, whole sign-off | SIGNOFF PASS | FAIL at `1270f3b` on scan-enable slew (fixed and run again) | `runs/signoff_runs.rst`, section 6 |
+| Lane, whole sign-off | SIGNOFF PASS | PASS at `1270f3b` and `c8a5cc2`: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, section 6 |
+| Context partition, whole sign-off | SIGNOFF PASS | PASS at `1270f3b` and `c8a5cc2`: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, section 6 |
+| Top, whole sign-off | SIGNOFF PASS | FAIL at `1270f3b` on scan-enable slew (fixed); FAIL at `c8a5cc2` on the rtl check's register partners | `runs/signoff_runs.rst`, sections 6 and 8 |
 | Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,861 um2 | sign-off goals, `runs/outline_runs.rst` |
 | Lane aspect ratio | 1.27 to 1.33 | 1.302 | `make check-floorplan-pps_lane` |
 | Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
@@ -52,8 +52,8 @@ clocks and are estimates.
 | Flat timing across the levels, port paths judged | setup and hold met | setup +28.1 ps, hold +10.1 ps on the flow's parasitics (R8) | `runs/own_checks.rst`, section 7 |
 | CI | about 20 minutes | 17.9 minutes | `bash .ci/run` |
 
-Open items stand in `signoff/pending` with their figures; none is listed
-while the second run goes on. The following gaps are known:
+Open items stand in `signoff/pending` with their figures. The following
+gaps are known:
 
 - The top's mutants 24, 25 and 94 only hold a clock gate open, and 31 only
   adds a save of a closed flow. Bench probes on the gates' enables and on
