@@ -349,4 +349,35 @@ that read those counters. The RTL has not changed since its freeze, the
 synthesized top netlist is the one whose final netlist passed the rtl check
 at ``64c3c8c``, and the equiv check, which compares this final netlist with
 that synthesized netlist, passed in this run. The equivalence checker's
-proof of the final netlist against the RTL was started to decide it.
+proof of the synthesized top against the RTL was started to decide it. Its
+first form, as the project's ``make equiv-pps_slice`` writes it, ended
+undecided ("no relation between the registers was found; name the reset"),
+which is no proof, and a second one with the resets named was started.
+
+A second ``--only rtl`` run on the same netlist, on a quieter machine, failed
+the same way, so the result does not depend on the load. The whole top run
+ended after 3,862 s with every other check passed:
+
+.. code-block:: text
+
+   pass  slack     setup/func/SS: 0.013828 ns (at least 0), pl_data[47] to u_ingress.beat[47]$_DFFE_PP_/D
+   pass  slack     hold/func/FF: 0.009903 ns (at least 0), rg_wdata[9] to u_regport.hold_wdata[9]$_DFFE_PP_/D
+   pass  clocks    port_skew/func/SS/clk: 0.018536 ns (at most 0.04444), u_egress.out_data[0][63]$_DFFE_PP_/CLK at 0.5485, mean 0.567; 0 of 225 port registers over
+   pass  electrical slew/func/SS: 0 pins over; worst rebuffer2662/A 0.1217 ns (at most 0.32)
+   pass  coverage  lines: 100 % (at least 90), 1290 of 1290 covered
+   pass  coverage  branches: 99.237 % (at least 90), 520 of 524 covered
+   pass  mutants   all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   pass  mutants   control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   pass  power     total: 181.4 mW on the run test=workload, mode func, corner TT
+   pass  ir        drop/VDD: 1.6806 % (at most 2), 11.8 mV at u_lane1 (219.36, 302.757)
+   pass  ir        drop/VSS: 1.637 % (at most 2), 11.5 mV at u_lane0 (76.896, 305.073)
+   pass  drc       deck: ran 258 rules
+   pass  goals     bench_bytes_per_cycle: 16 (at least 16)
+   pass  goals     die_area_um2/max: 1.0586e+05 (at most 1.067e+05)
+   SIGNOFF FAIL pps_slice-base (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+The control draw now catches mutant 91. The project's own checks that
+followed in the same ``make signoff`` passed: the scan shift through every
+chain of the three levels, the four-state check of the final netlists, and
+flat timing with the port paths judged (setup +13.1 ps at SS, hold +6.6 ps
+at FF, both modes, with the sign-off run's parasitics).
