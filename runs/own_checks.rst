@@ -311,3 +311,24 @@ same netlists:
    MISS  setup func slow: worst -345.7 ps, total -49533.1 ps
    MISS  setup func fast: worst -154.7 ps, total -20081.7 ps
    FAIL: 2 missed
+
+
+8. Results of the third clean run
+=================================
+
+The own checks ran at the end of the third clean ``make signoff`` (commit
+``c8a5cc2``, layouts L6, C6 and R8 with the top's slew fix), on the final
+netlists and the sign-off runs' parasitics and reports. Every one passed.
+
+========================== ======= ==================================================================
+Check                      Result  Figures
+========================== ======= ==================================================================
+``scan-sim-pps_lane``      PASS    every chain of the lane
+``scan-sim-pps_ctx``       PASS    every chain of the context partition
+``scan-sim-pps_slice``     PASS    all 25 chains through the partitions' netlists
+``xcheck-final``           PASS    no control output unknown after reset
+``flat-timing``            PASS    port paths judged: setup +13.1 ps (SS), hold +6.6 ps (FF), both modes
+``idle-power``             PASS    slice idle 2.91 mW of standard-cell power
+``targets``                PASS    SLVT 4.3, 7.3, 19.2 and 7.0 %; gated flops 99.9, 99.9, 97.9 and
+                                   99.7 %; idle 5.9 % of 49.06 mW; IR sum VDD 2.39 %, VSS 2.28 %
+========================== ======= ==================================================================
