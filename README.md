@@ -33,12 +33,12 @@ seven bits of the ingress's flow-table counters
 then passed. Figures below name their run; those at placement rest on ideal
 clocks and are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (third clean run, `c8a5cc2`) | Source |
 |---|---|---|---|
-| Lane, whole sign-off | SIGNOFF PASS | PASS at `1270f3b` and `c8a5cc2`: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, section 6 |
-| Context partition, whole sign-off | SIGNOFF PASS | PASS at `1270f3b` and `c8a5cc2`: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, section 6 |
-| Top, whole sign-off | SIGNOFF PASS | FAIL at `1270f3b` on scan-enable slew (fixed); FAIL at `c8a5cc2` on the rtl check's register partners | `runs/signoff_runs.rst`, sections 6 and 8 |
-| Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,861 um2 | sign-off goals, `runs/outline_runs.rst` |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, sections 6 and 8 |
+| Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, sections 6 and 8 |
+| Top, whole sign-off | SIGNOFF PASS | **FAIL on rtl alone** (28 checks passed): setup +13.8 ps, hold +9.9 ps, IR 1.68% VDD and 1.64% VSS, 181.4 mW, DRC and LVS clean | `runs/signoff_runs.rst`, section 8; `signoff/pending` |
+| Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,860 um2 | sign-off goals |
 | Lane aspect ratio | 1.27 to 1.33 | 1.302 | `make check-floorplan-pps_lane` |
 | Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
 | Context utilization | 46% | 46.7% | `runs/outline_runs.rst` |
@@ -46,14 +46,23 @@ clocks and are estimates.
 | Global route overflow | none | 0 at every level | `runs/outline_runs.rst` |
 | Grammar loop at placement | +60 ps or better | +133.3 ps (+72.7 ps after the ECO) | `runs/outline_runs.rst` |
 | Cells against the plan | about 116,000 planned | 125,790 synthesized, 175,734 placed with taps, clock trees, hold and repair buffers | `doc/spec.rst` section 2, `scripts/cell_counts.py` |
-| Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off bench, `+test=workload` |
-| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100% (`1270f3b`) | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20 (`1270f3b`) | sign-off mutants |
-| Flat timing across the levels, port paths judged | setup and hold met | setup +28.1 ps, hold +10.1 ps on the flow's parasitics (R8) | `runs/own_checks.rst`, section 7 |
-| CI | about 20 minutes | 17.9 minutes | `bash .ci/run` |
+| Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off goals, `+test=workload` |
+| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top 100% and 99.2% | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, top 27 and 17 | sign-off mutants |
+| Static drop, levels added | 3% a rail | 2.39% VDD, 2.28% VSS | `make targets` |
+| SLVT share | 35% or less | lane 4.3%, context 7.3%, top 19.2%, slice 7.0% | `make targets` |
+| Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | `make targets` |
+| Idle power | 15% of full load or less | 5.9% (2.91 mW against 49.06 mW) | `make idle-power`, `make targets` |
+| Flat timing, port paths judged | setup and hold met | setup +13.1 ps (SS), hold +6.6 ps (FF), both modes | `make flat-timing` |
+| Scan shift through every chain | every chain intact | PASS at every level | `make scan-sim-LEVEL` |
+| Four-state reset check | no control output unknown | PASS on the final netlists | `make xcheck-final` |
+| CI | about 20 minutes | 17.9 minutes on a quiet machine | `bash .ci/run` |
 
-Open items stand in `signoff/pending` with their figures. The following
-gaps are known:
+Open items stand in `signoff/pending` with their figures: the top's rtl
+check, which finds no partner for seven bits of the ingress's flow-table
+counters. The equivalence checker's proof of the synthesized top against
+the RTL ended undecided, so no own check stands in for it yet. The
+following gaps are known:
 
 - The top's mutants 24, 25 and 94 only hold a clock gate open, and 31 only
   adds a save of a closed flow. Bench probes on the gates' enables and on
