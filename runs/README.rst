@@ -281,6 +281,26 @@ short record in this folder.
      - not run
      - see record
      - ``signoff_runs.rst``
+   * - L6, C6
+     - lane, context
+     - sign-off, third clean run (PASS)
+     - +57.5, +6.1 ps
+     - 0
+     - +9.1, +5.0 ps
+     - 0
+     - 0
+     - 4,626, 4,071 um2
+     - ``signoff_runs.rst``
+   * - R8
+     - slice
+     - sign-off, third clean run (FAIL: rtl)
+     - +13.8 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 3,339 um2
+     - ``signoff_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts) and ``ci_checks.rst`` (the placement gate).

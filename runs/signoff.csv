@@ -14,18 +14,18 @@ pps_ctx,bench_swap_baseline_cycles,62
 pps_ctx,bench_swap_cycles,62
 pps_ctx,bench_workload_burst_bytes_per_cycle,16
 pps_ctx,bench_workload_bytes_per_event,25.045
-pps_ctx,cell_area_um2,3959.99
-pps_ctx,core_area_um2,32497.1
-pps_ctx,die_area_um2,33609.5
+pps_ctx,cell_area_um2,4071.2
+pps_ctx,core_area_um2,32489.4
+pps_ctx,die_area_um2,33602.9
 pps_ctx,excepted_endpoints,0
 pps_ctx,exceptions,4
-pps_ctx,hold_slack_ns,0.00714
+pps_ctx,hold_slack_ns,0.004987
 pps_ctx,period_ns,0.8888
-pps_ctx,power_mw,36.1608
-pps_ctx,setup_slack_ns,0.020421
+pps_ctx,power_mw,36.1831
+pps_ctx,setup_slack_ns,0.006099
 pps_ctx,synth_cells,16693
 pps_ctx,timed_endpoints,27908
-pps_ctx,wire_length_um,454480
+pps_ctx,wire_length_um,475943
 pps_lane-base,bench_busy_end_ns,13153.2
 pps_lane-base,bench_busy_start_ns,5515.47
 pps_lane-base,bench_bytes_per_cycle,16
@@ -41,18 +41,18 @@ pps_lane-base,bench_swap_baseline_cycles,62
 pps_lane-base,bench_swap_cycles,62
 pps_lane-base,bench_workload_burst_bytes_per_cycle,16
 pps_lane-base,bench_workload_bytes_per_event,25.045
-pps_lane-base,cell_area_um2,4630.59
-pps_lane-base,core_area_um2,12367.6
-pps_lane-base,die_area_um2,13078.6
+pps_lane-base,cell_area_um2,4626.38
+pps_lane-base,core_area_um2,12363.4
+pps_lane-base,die_area_um2,13068.6
 pps_lane-base,excepted_endpoints,0
 pps_lane-base,exceptions,4
-pps_lane-base,hold_slack_ns,0.007686
+pps_lane-base,hold_slack_ns,0.009114
 pps_lane-base,period_ns,0.8888
-pps_lane-base,power_mw,33.5052
-pps_lane-base,setup_slack_ns,0.039095
+pps_lane-base,power_mw,33.3453
+pps_lane-base,setup_slack_ns,0.057493
 pps_lane-base,synth_cells,23954
 pps_lane-base,timed_endpoints,26948
-pps_lane-base,wire_length_um,212800
+pps_lane-base,wire_length_um,213112
 pps_slice-base,bench_busy_end_ns,13153.2
 pps_slice-base,bench_busy_start_ns,5515.47
 pps_slice-base,bench_bytes_per_cycle,16
@@ -68,16 +68,16 @@ pps_slice-base,bench_swap_baseline_cycles,62
 pps_slice-base,bench_swap_cycles,62
 pps_slice-base,bench_workload_burst_bytes_per_cycle,16
 pps_slice-base,bench_workload_bytes_per_event,25.045
-pps_slice-base,cell_area_um2,3251.57
-pps_slice-base,core_area_um2,104238
-pps_slice-base,die_area_um2,105648
+pps_slice-base,cell_area_um2,3339.11
+pps_slice-base,core_area_um2,104453
+pps_slice-base,die_area_um2,105860
 pps_slice-base,excepted_endpoints,700
 pps_slice-base,exceptions,10
-pps_slice-base,hold_slack_ns,0.006709
+pps_slice-base,hold_slack_ns,0.009903
 pps_slice-base,max_delays_ns,10.8888
 pps_slice-base,period_ns,0.8888
-pps_slice-base,power_mw,182.156
-pps_slice-base,setup_slack_ns,0.004334
+pps_slice-base,power_mw,181.356
+pps_slice-base,setup_slack_ns,0.013828
 pps_slice-base,synth_cells,13281
 pps_slice-base,timed_endpoints,20356
-pps_slice-base,wire_length_um,350363
+pps_slice-base,wire_length_um,344301
