@@ -56,7 +56,7 @@ clocks and are estimates.
 | Flat timing, port paths judged | setup and hold met | setup +13.1 ps (SS), hold +6.6 ps (FF), both modes | `make flat-timing` |
 | Scan shift through every chain | every chain intact | PASS at every level | `make scan-sim-LEVEL` |
 | Four-state reset check | no control output unknown | PASS on the final netlists | `make xcheck-final` |
-| CI | about 20 minutes | 17.9 minutes on a quiet machine | `bash .ci/run` |
+| CI | about 20 minutes | 15.6 minutes at `4d90ca7`, 9 passed, 0 failed | `bash .ci/run` |
 
 Open items stand in `signoff/pending` with their figures: the top's rtl
 check, which finds no partner for seven bits of the ingress's flow-table
