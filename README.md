@@ -81,9 +81,12 @@ following gaps are known:
 
 The RTL of the base revision is frozen at commit `dd2edae`. The class-run
 revision is specified (`doc/spec.rst` section 13, review rows R20 to R27 in
-`doc/design_review.rst`) and its RTL is a patch in `eco/`, which `make
-classrun-src` applies to a copy; its lane synthesizes to 30,087 cells, and
-its bench, layout and sign-off are not done yet.
+`doc/design_review.rst`). Its RTL and its bench and reference model are
+patches in `eco/`, which `make classrun-src` applies to a copy. Its lane
+synthesizes to 30,087 cells, and the revision's bench entries pass on the
+patched RTL on seeds 1 to 3 with the workload at 16.000 bytes a cycle, as
+run outside sign-off. Its sign-off configurations, layout, sign-off and
+hand-off views are not done yet.
 
 ## Outlines
 
