@@ -352,7 +352,7 @@ that synthesized netlist, passed in this run. The equivalence checker's
 proof of the synthesized top against the RTL was started to decide it. Its
 first form, as the project's ``make equiv-pps_slice`` writes it, ended
 undecided ("no relation between the registers was found; name the reset"),
-which is no proof, and a second one with the resets named was started.
+which is no proof. With the resets named, and in the checker's settled mode, it ended undecided too.
 
 A second ``--only rtl`` run on the same netlist, on a quieter machine, failed
 the same way, so the result does not depend on the load. The whole top run
