@@ -8,6 +8,9 @@
 CLASSRUN_DIR     := $(BUILD)/classrun/src
 CLASSRUN_PATCHES := $(sort $(wildcard $(ROOT)/eco/classrun_*.patch))
 CLASSRUN_COPY    := rtl tb designs constraints
+# The design files name their sources from the project's root, so the
+# copies' paths are rewritten to the patched sources.
+CLASSRUN_REL     := $(patsubst $(ROOT)/%,%,$(CLASSRUN_DIR))
 
 .PHONY: classrun-src
 classrun-src: $(CLASSRUN_DIR)/.applied
@@ -23,6 +26,43 @@ $(CLASSRUN_DIR)/.applied: $(CLASSRUN_DIR)/.inputs
 	  echo "classrun: applying $$(basename $$patch)"; \
 	  patch -s -p1 -d $(CLASSRUN_DIR).new --no-backup-if-mismatch -i $$patch || exit 1; \
 	done
+	@sed -i -e 's#"rtl/#"$(CLASSRUN_REL)/rtl/#g' -e 's#"tb/#"$(CLASSRUN_REL)/tb/#g' \
+	  $(CLASSRUN_DIR).new/designs/*.json
 	@cp $(CLASSRUN_DIR)/.inputs $(CLASSRUN_DIR).new/.inputs
 	@rm -rf $(CLASSRUN_DIR) && mv $(CLASSRUN_DIR).new $(CLASSRUN_DIR)
 	@touch $@
+
+# ---------------------------------------------------------------- layouts
+# The revision is built by the same flow in a folder of its own, from the
+# patched RTL. The lane is placed and routed again in the base lane's
+# outline, pins and macro places, which the same floorplan scripts give.
+# The context partition is reused as built: the revision's folder links to
+# the base build's, its views are written again from that database, and
+# its GDS is merged from there. The top is placed and routed again on the
+# revision's lane views. Only the lane and top targets are made in the
+# revision's folder, so the link never rebuilds the base partition.
+CLASSRUN_BUILD := $(BUILD)/classrun
+CLASSRUN_MAKE   = $(MAKE) --no-print-directory BUILD=$(CLASSRUN_BUILD) RTL_DIR=$(CLASSRUN_DIR)/rtl \
+                  ORFS_VARS='VIEW_DIR=$(CLASSRUN_BUILD)/views "ADDITIONAL_GDS=$(CLASSRUN_BUILD)/pps_lane/final.gds $(CLASSRUN_BUILD)/pps_ctx/final.gds"'
+
+.PHONY: classrun-layouts classrun-lane classrun-views classrun-top classrun-ctx-link
+classrun-lane: classrun-src
+	$(CLASSRUN_MAKE) final-pps_lane
+
+classrun-ctx-link:
+	@test -s $(BUILD)/pps_ctx/final.gds || { echo "classrun: build the base context partition first (make final-pps_ctx)"; exit 1; }
+	@mkdir -p $(CLASSRUN_BUILD)
+	@ln -sfn $(BUILD)/pps_ctx $(CLASSRUN_BUILD)/pps_ctx
+
+classrun-views: classrun-lane classrun-ctx-link
+	$(CLASSRUN_MAKE) views
+
+classrun-top: classrun-views
+	$(CLASSRUN_MAKE) final-pps_slice
+
+classrun-layouts: classrun-top
+
+# A stage of the revision by name, for work on one stage:
+# make classrun-place-pps_lane, classrun-grt-pps_slice.
+classrun-%: classrun-src
+	$(CLASSRUN_MAKE) $*
