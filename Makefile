@@ -55,11 +55,10 @@ define stamp
 endef
 
 # ---------------------------------------------------------------- flow
-# $(call orfs,level) runs the flow's make for one level. ORFS_VARS adds
-# settings for a revision built in a folder of its own (mk/classrun.mk).
-ORFS_VARS ?=
+# $(call orfs,level) runs the flow's make for one level. ORFS_VARS_level
+# adds settings for a revision built in a folder of its own (mk/classrun.mk).
 orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk SDC_FILE=$(SDC_$(1)) LEVEL_BUILD=$(BUILD)/$(1) $(ORFS_VARS)
+       DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk SDC_FILE=$(SDC_$(1)) LEVEL_BUILD=$(BUILD)/$(1) $(ORFS_VARS_$(1))
 
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 logs    = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base

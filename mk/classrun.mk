@@ -43,7 +43,7 @@ $(CLASSRUN_DIR)/.applied: $(CLASSRUN_DIR)/.inputs
 # revision's folder, so the link never rebuilds the base partition.
 CLASSRUN_BUILD := $(BUILD)/classrun
 CLASSRUN_MAKE   = $(MAKE) --no-print-directory BUILD=$(CLASSRUN_BUILD) RTL_DIR=$(CLASSRUN_DIR)/rtl \
-                  ORFS_VARS='VIEW_DIR=$(CLASSRUN_BUILD)/views "ADDITIONAL_GDS=$(CLASSRUN_BUILD)/pps_lane/final.gds $(CLASSRUN_BUILD)/pps_ctx/final.gds"'
+                  ORFS_VARS_pps_slice='VIEW_DIR=$(CLASSRUN_BUILD)/views "ADDITIONAL_GDS=$(CLASSRUN_BUILD)/pps_lane/final.gds $(CLASSRUN_BUILD)/pps_ctx/final.gds"'
 
 .PHONY: classrun-layouts classrun-lane classrun-views classrun-top classrun-ctx-link
 classrun-lane: classrun-src
@@ -62,7 +62,11 @@ classrun-top: classrun-views
 
 classrun-layouts: classrun-top
 
-# A stage of the revision by name, for work on one stage:
-# make classrun-place-pps_lane, classrun-grt-pps_slice.
-classrun-%: classrun-src
-	$(CLASSRUN_MAKE) $*
+# A stage of the revision's lane or top by name, for work on one stage:
+# make classrun-place-pps_lane, classrun-grt-pps_slice. The context
+# partition has no such rule, since its folder is the base build's.
+classrun-%-pps_lane: classrun-src
+	$(CLASSRUN_MAKE) $*-pps_lane
+
+classrun-%-pps_slice: classrun-src
+	$(CLASSRUN_MAKE) $*-pps_slice

@@ -6,6 +6,7 @@ include $(ROOT)/tools/checks.mk
 
 CHECKS_DIR  := $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
+DESIGN_DIR  ?= $(ROOT)/designs
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := $(ROOT)/rtl/models/fakeregfile_128x64.sv $(ROOT)/rtl/models/fakeram_256x128.sv
 
@@ -32,7 +33,7 @@ XCHECK_ARGS = --root $(ROOT) --cell-models $(CELL_MODELS) --macro-models $(SRAM_
               --testbench $(ROOT)/scripts/xcheck_tb.sv --simulator '$(call SIM_NETLIST_CMD,{files},{top},1)'
 
 xcheck:
-	@python3 $(ROOT)/scripts/xcheck.py $(XCHECK_ARGS) --design $(ROOT)/designs/pps_slice.json \
+	@python3 $(ROOT)/scripts/xcheck.py $(XCHECK_ARGS) --design $(DESIGN_DIR)/pps_slice.json \
 	  --work $(CHECKS_DIR)/xcheck/rtl
 
 xcheck-%:
@@ -90,7 +91,7 @@ IDLE_SIGNOFF = $(if $(filter final,$(CHECK_NETLIST)),$(SIGNOFF_OUT),none)
 
 .PHONY: idle-power
 idle-power:
-	@python3 $(ROOT)/scripts/idle_power.py --root $(ROOT) --design $(ROOT)/designs/pps_slice.json \
+	@python3 $(ROOT)/scripts/idle_power.py --root $(ROOT) --design $(DESIGN_DIR)/pps_slice.json \
 	  --build $(BUILD) --stage $(CHECK_NETLIST) --signoff $(IDLE_SIGNOFF) --views $(VIEW_DIR) \
 	  --platform $(PLATFORM_DIR) --cell-models $(CELL_MODELS) --macro-models $(SRAM_MODELS) \
 	  --wrapper $(ROOT)/scripts/power_window.sv --script $(ROOT)/scripts/window_power.tcl \

@@ -93,7 +93,8 @@ $(TOP_DIR)/place_channels.txt: $(TOP_DIR)/place.odb $(TOP_FLOW)/report_channels.
 # ---------------------------------------------------------------- floorplan check
 # Holds a level's placed DEF and its flow settings to the floorplan and
 # scan targets.
-CHECK_STAGE ?= place
+CHECK_STAGE    ?= place
+CHECK_REVISION ?= base
 CHECK_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_LEFS_pps_lane  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -101,7 +102,7 @@ CHECK_LEFS_pps_ctx   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CHECK_LEFS_pps_slice = $(VIEW_DIR)/pps_lane.lef $(VIEW_DIR)/pps_ctx.lef
 
 check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).def
-	python3 $(ROOT)/scripts/check_floorplan.py --level $* --def $< --stage $(CHECK_STAGE) \
+	python3 $(ROOT)/scripts/check_floorplan.py --level $* --def $< --stage $(CHECK_STAGE) --revision $(CHECK_REVISION) \
 	  --config $(ROOT)/flow/$*/config.mk --lef $(CHECK_LEFS) $(CHECK_LEFS_$*)
 
 # ---------------------------------------------------------------- feed points

@@ -65,6 +65,9 @@ TARGETS = {
 # ---------------------------------------------------------------- results
 misses = 0
 
+# The class-run revision keeps every outline; only its lane's fill differs.
+REVISION_UTILIZATION = {"classrun": {"pps_lane": 47.0}}
+
 
 def item(ok, text):
     global misses
@@ -601,9 +604,11 @@ def main():
     parser.add_argument("--stage", default="place", choices=STAGES)
     parser.add_argument("--make-bad", choices=["pin", "macro", "outline"], help="write a faulty copy of the DEF to --out and stop")
     parser.add_argument("--out")
+    parser.add_argument("--revision", default="base", choices=["base", *REVISION_UTILIZATION])
     args = parser.parse_args()
 
-    target = TARGETS[args.level]
+    target = dict(TARGETS[args.level])
+    target["utilization"] = REVISION_UTILIZATION.get(args.revision, {}).get(args.level, target["utilization"])
     if args.make_bad:
         make_bad(args.def_file, args.make_bad, args.out, target)
         return 0
@@ -611,7 +616,7 @@ def main():
     masters, site = read_lefs(args.lef)
     settings = read_settings(args.config)
     design = Design(args.def_file)
-    print(f"check {args.level} at {args.stage}: {args.def_file}")
+    print(f"check {args.level} ({args.revision} revision) at {args.stage}: {args.def_file}")
 
     check_utilization(design, masters, site, target)
     check_aspect(design, target)
