@@ -10,3 +10,4 @@ The design is described in the following documents.
   the formats, the stream semantics and the outcome of requests that meet.
 * `Design review <design_review.rst>`_, the faults found in the plan, their
   fixes and the tests that cover them.
+* `Integration <integration.rst>`_, what a chip needs to place the slice.
