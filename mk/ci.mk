@@ -6,7 +6,7 @@
 
 CI_DIR      := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
-CI_STEPS    := ci-function-pps_slice ci-function-pps_lane ci-function-pps_ctx \
+CI_STEPS    := ci-function-pps_slice ci-function-pps_lane ci-function-pps_ctx ci-classrun \
                ci-flow ci-early-pps_lane ci-equiv ci-floorplan ci-early-pps_ctx ci-early-pps_slice
 
 # ---------------------------------------------------------------- cores
@@ -33,6 +33,15 @@ ci-function-$(1):
 	signoff run signoff/$(1).toml --only $$(CI_FUNCTION) -j $$(CI_CORES_$(1)) --out $$(CI_DIR)/function/$(1)
 endef
 $(foreach level,pps_lane pps_ctx pps_slice,$(eval $(call function_rule,$(level))))
+
+# ---------------------------------------------------------------- class-run revision
+# The patches applied to a copy, then the revision's lane configuration:
+# its design description and every bench run on the patched RTL.
+CI_CLASSRUN ?= lock,design,bench
+
+ci-classrun:
+	$(MAKE) --no-print-directory classrun-src
+	signoff run signoff/pps_lane_classrun.toml --only $(CI_CLASSRUN) -j $(CI_CORES_pps_lane) --out $(CI_DIR)/function/pps_lane_classrun
 
 # ---------------------------------------------------------------- lane flow
 # The main partition through placement, then the placement gate: an

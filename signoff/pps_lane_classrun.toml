@@ -69,7 +69,7 @@ model = ["build/classrun/src/rtl/models/fakeregfile_128x64.sv"]
 # ---------------------------------------------------------------- frozen
 # The revision's lane keeps the base lane's outline, pins and their order.
 [frozen]
-start  = "build/pps_lane/final.odb"
+start  = "build/pps_lane/final.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "both revisions share the lane's outline and pins, so the top and chip integration take either"
 

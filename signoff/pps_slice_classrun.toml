@@ -136,7 +136,7 @@ reason    = "the check reads u_ingress.flow_packets under a flattened index and 
 # ---------------------------------------------------------------- frozen
 # The revision's top keeps the base top's die, pins and their order.
 [frozen]
-start  = "build/pps_slice/final.odb"
+start  = "build/pps_slice/final.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "both revisions share the die and its pins, so chip integration takes either"
 
