@@ -6,6 +6,7 @@
 # the summary names every failure; the target fails if any step did.
 
 SIGNOFF_JOBS  ?= 14
+SIGNOFF_MAIN  := layouts signoff-partitions signoff-tops
 OWN_CHECKS    := scan-sim-pps_lane scan-sim-pps_ctx scan-sim-pps_slice xcheck-final \
                  flat-timing idle-power targets \
                  check-floorplan-pps_lane check-floorplan-pps_ctx check-floorplan-pps_slice
@@ -13,8 +14,6 @@ OWN_CHECKS    := scan-sim-pps_lane scan-sim-pps_ctx scan-sim-pps_slice xcheck-fi
 # to its floorplan targets; its stage rules must never run in the revision's
 # folder, where its sources differ.
 CLASSRUN_CHECKS := $(filter-out check-floorplan-pps_ctx,$(OWN_CHECKS))
-SIGNOFF_STEPS := layouts signoff-partitions signoff-tops \
-                 $(OWN_CHECKS) $(addprefix classrun-,$(CLASSRUN_CHECKS))
 
 .PHONY: signoff layouts signoff-partitions signoff-tops $(addprefix signoff-,$(LEVELS)) \
         $(addprefix signoff-classrun-,$(LEVELS))
@@ -57,17 +56,25 @@ $(addprefix classrun-,$(CLASSRUN_CHECKS)): classrun-%: classrun-src
 	  CHECK_REVISION=classrun $*
 
 # ---------------------------------------------------------------- all steps
-signoff:
-	@mkdir -p $(BUILD)/logs
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+# The layouts and sign-off runs go one step after another; then the own
+# checks of the two revisions run as two sequences side by side.
+run_steps = for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/$$step.log 2>&1; then \
 	    result=passed; \
 	  else \
-	    result=FAILED; failed="$$failed $$step"; \
+	    result=FAILED; echo $$step >> $(BUILD)/logs/signoff.failed; \
 	  fi; \
 	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s (build/logs/$$step.log)"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	done
+
+signoff:
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/logs/signoff.failed
+	@$(call run_steps,$(SIGNOFF_MAIN))
+	@{ $(call run_steps,$(OWN_CHECKS)); } & \
+	{ $(call run_steps,$(addprefix classrun-,$(CLASSRUN_CHECKS))); } & \
+	wait
+	@if [ -s $(BUILD)/logs/signoff.failed ]; then \
+	  echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/logs/signoff.failed)"; exit 1; fi
+	@echo "signoff: every step passed"

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# ============================================================================
+# revision_table.py : both revisions' figures side by side
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import sys
+
+LEVELS = ("pps_lane", "pps_ctx", "pps_slice")
+REVISIONS = (("base", "", ""), ("class-run", "classrun", "classrun"))
+
+missing = []
+
+
+def read(path):
+    if not os.path.isfile(path):
+        missing.append(path)
+        return None
+    with open(path) as handle:
+        return handle.read()
+
+
+def pattern(text, expression, path):
+    if text is None:
+        return None
+    match = re.search(expression, text, re.M)
+    if not match:
+        missing.append(f"{path}: {expression}")
+        return None
+    return float(match.group(1))
+
+
+def last_pattern(text, expression, path):
+    if text is None:
+        return None
+    found = re.findall(expression, text, re.M)
+    if not found:
+        missing.append(f"{path}: {expression}")
+        return None
+    return float(found[-1])
+
+
+# ---------------------------------------------------------------- one level
+def level_row(build, signoff, level):
+    row = {}
+    place = os.path.join(build, level, "place_report.txt")
+    text = read(place)
+    row["place_util"] = pattern(text, r"^utilization\s+([\d.]+) %", place)
+    row["place_wns"] = pattern(text, r"^worst setup\s+(-?[\d.]+) ps", place)
+    if level == "pps_lane":
+        row["place_loop"] = pattern(text, r"^grammar_loop\s+(-?[\d.]+) ps", place)
+        route = os.path.join(build, level, "route_timing.txt")
+        row["route_loop"] = pattern(read(route), r"^grammar_loop slow\s+(-?[\d.]+) ps", route)
+    route = os.path.join(build, level, "route_timing.txt" if level != "pps_slice" else "eco_timing.txt")
+    route_text = read(route)
+    row["route_tns"] = pattern(route_text, r"^setup TNS slow\s+(-?[\d.]+) ps", route) if level != "pps_slice" \
+        else pattern(route_text, r"^setup WNS slow\s+-?[\d.]+ ps\s+TNS\s+(-?[\d.]+) ps", route)
+
+    path = os.path.join(signoff, level, "report.json")
+    text = read(path)
+    if text is None:
+        return row
+    report = json.loads(text)
+    figures = report.get("figures", {})
+    row["verdict"] = report.get("verdict")
+    for key, name in (("cells", "placed_cells"), ("synth", "synth_cells"), ("util", "utilisation_pct"),
+                      ("setup", "setup_slack_ns"), ("hold", "hold_slack_ns"), ("power", "power_mw")):
+        value = figures.get(name)
+        if not isinstance(value, (int, float)):
+            missing.append(f"{path}: figure {name}")
+        row[key] = value
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        match = re.match(r"(-?[\d.]+) %", item.get("text", ""))
+        if match:
+            row["ir_" + item["name"].split("/")[-1]] = float(match.group(1))
+    return row
+
+
+def show(value, scale=1.0, digits=1, sign=False):
+    if value is None:
+        return "n/a"
+    return f"{value * scale:{'+' if sign else ''}.{digits}f}"
+
+
+# ---------------------------------------------------------------- main
+def main():
+    parser = argparse.ArgumentParser(description="Prints both revisions' layout and sign-off figures as an RST table.")
+    parser.add_argument("--build", default="build", help="the base build folder; the class-run one is BUILD/classrun")
+    parser.add_argument("--signoff", default=None, help="sign-off output folder (default BUILD/signoff)")
+    args = parser.parse_args()
+    signoff_root = args.signoff or os.path.join(args.build, "signoff")
+
+    rows = []
+    for revision, build_sub, signoff_sub in REVISIONS:
+        build = os.path.join(args.build, build_sub)
+        signoff = os.path.join(signoff_root, signoff_sub)
+        for level in LEVELS:
+            rows.append((revision, level, level_row(build, signoff, level)))
+
+    header = ("Revision", "Level", "Verdict", "Cells", "Util. placed", "Util. sign-off", "Loop placed",
+              "Loop routed", "WNS", "TNS", "Hold", "IR VDD", "IR VSS", "Power")
+    lines = []
+    for revision, level, row in rows:
+        lines.append((revision, f"``{level}``", row.get("verdict") or "n/a", show(row.get("cells"), digits=0),
+                      show(row.get("place_util")) + " %", show(row.get("util")) + " %",
+                      show(row.get("place_loop"), sign=True) if level == "pps_lane" else "",
+                      show(row.get("route_loop"), sign=True) if level == "pps_lane" else "",
+                      show(row.get("setup"), 1000.0, sign=True), show(row.get("route_tns")),
+                      show(row.get("hold"), 1000.0, sign=True), show(row.get("ir_VDD"), digits=2) + " %",
+                      show(row.get("ir_VSS"), digits=2) + " %", show(row.get("power"), digits=2)))
+    widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    print(".. generated by scripts/revision_table.py")
+    print()
+    print(rule)
+    print(" ".join(header[i].ljust(widths[i]) for i in range(len(header))).rstrip())
+    print(rule)
+    for line in lines:
+        print(" ".join(line[i].ljust(widths[i]) for i in range(len(header))).rstrip())
+    print(rule)
+    print()
+    print("Cells are sign-off's placed cells. WNS and hold are sign-off's worst slack over both modes and all")
+    print("corners (ps); TNS is the flow's slow-corner total after its last repair (ps). Loop is the grammar_loop")
+    print("worst slack at the slow corner (ps), at placement and after the ECO. Power is sign-off's workload")
+    print("window at TT (mW), one copy.")
+    if missing:
+        for entry in missing:
+            print(f"missing: {entry}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
