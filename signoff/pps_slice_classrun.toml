@@ -47,7 +47,7 @@ load_ff   = 10
 # Full load is the sustained window of the workload run; the idle window
 # after it is measured by the project's own idle-power check.
 [power]
-workload = "test=workload"
+workload = "test=workload,classrun"
 from_ns  = "busy_start_ns"
 to_ns    = "busy_end_ns"
 
