@@ -53,7 +53,7 @@ signoff-tops:
 # The same checks on the revision's build, sign-off reports and sources.
 $(addprefix classrun-,$(CLASSRUN_CHECKS)): classrun-%: classrun-src
 	$(CLASSRUN_MAKE) SIGNOFF_OUT=$(SIGNOFF_OUT)/classrun DESIGN_DIR=$(CLASSRUN_DIR)/designs \
-	  CHECK_REVISION=classrun $*
+	  CHECK_REVISION=classrun REVISION_PLUSARGS=+classrun $*
 
 # ---------------------------------------------------------------- all steps
 # The layouts and sign-off runs go one step after another; then the own

@@ -7,6 +7,9 @@ include $(ROOT)/tools/checks.mk
 CHECKS_DIR  := $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
 DESIGN_DIR  ?= $(ROOT)/designs
+# Plusargs that select a revision's bench runs (the class-run revision's
+# +classrun).
+REVISION_PLUSARGS ?=
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := $(ROOT)/rtl/models/fakeregfile_128x64.sv $(ROOT)/rtl/models/fakeram_256x128.sv
 
@@ -95,6 +98,6 @@ idle-power:
 	  --build $(BUILD) --stage $(CHECK_NETLIST) --signoff $(IDLE_SIGNOFF) --views $(VIEW_DIR) \
 	  --platform $(PLATFORM_DIR) --cell-models $(CELL_MODELS) --macro-models $(SRAM_MODELS) \
 	  --wrapper $(ROOT)/scripts/power_window.sv --script $(ROOT)/scripts/window_power.tcl \
-	  --corner TT --work $(CHECKS_DIR)/power --timer '$(PNR_CMD)' \
+	  --corner TT --work $(CHECKS_DIR)/power --timer '$(PNR_CMD)' --plusargs '$(REVISION_PLUSARGS)' \
 	  --rtl-sim '$(call SIM_CHECK_CMD,{files},{top},1)' \
 	  --gate-sim '$(call SIM_NETLIST_CMD,{files},{top},1) $(call SIM_RANDOM_START,1)'

@@ -181,6 +181,8 @@ def main():
     parser.add_argument("--busy-sample-ns", type=float, default=1000.0,
                         help="length of a sample from the middle of the busy window, 0 for none")
     parser.add_argument("--test", default="workload", help="the bench run that prints the windows")
+    parser.add_argument("--plusargs", dest="extra_plusargs", default="",
+                        help="further plusargs of that run, such as a revision's switch")
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
@@ -188,7 +190,7 @@ def main():
     with open(args.design) as handle:
         description = json.load(handle)
     period = description["clocks"][0]["period_ns"]
-    args.plusargs = f"+test={args.test} +period_ns={period}"
+    args.plusargs = f"+test={args.test} +period_ns={period} {args.extra_plusargs}".rstrip()
     print(f"idle power on {args.stage} netlists, "
           f"{'no parasitics' if args.signoff == 'none' else 'parasitics from ' + args.signoff}")
 
