@@ -132,6 +132,7 @@ never committed.
 | `make layouts` | every level to GDS: both partitions, their views, then the top |
 | `make signoff` | `make layouts`, a whole sign-off run of each level (the two partitions side by side, then the top), then the scan, four-state, flat timing, idle power and target checks, with a summary of every failure |
 | `make classrun-src` | the class-run revision's sources: the frozen RTL, bench and design files with the patches of `eco/` applied, under `build/classrun/src/` |
+| `make handoff` (`handoff-base`, `handoff-classrun`) | the views chip integration takes, per revision under `build/handoff/REV/`: GDS, netlist, LEF, Liberty and sign-off's SPEF at SS, TT and FF, and each mode's SDC as the timer reads it, for every level, with `MANIFEST.csv`; it fails on an input that is missing or is not the file sign-off read |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
 The test command is `bash .ci/run`. It runs the targets of `make ci` side by
