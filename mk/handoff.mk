@@ -16,26 +16,25 @@ HANDOFF_MODES     := func shift
 HANDOFF_CORNERS   := slow typical fast
 
 # ---------------------------------------------------------------- revisions
-# Layouts, the partition views the top was built on, and the suffix of the
-# sign-off run folders. The class-run context partition is the base one,
-# reached through its link.
+# Layouts, the partition views the top was built on, and the sign-off runs.
+# The class-run context partition is the base one, reached through its link.
 HANDOFF_LAYOUTS_base     = $(BUILD)
 HANDOFF_VIEWS_base       = $(BUILD)/views
-HANDOFF_SUFFIX_base      =
+HANDOFF_SIGNOFF_base     = $(SIGNOFF_OUT)
 HANDOFF_LAYOUTS_classrun = $(BUILD)/classrun
 HANDOFF_VIEWS_classrun   = $(BUILD)/classrun/views
-HANDOFF_SUFFIX_classrun  = _classrun
+HANDOFF_SIGNOFF_classrun = $(SIGNOFF_OUT)/classrun
 
 HANDOFF_SPEF_slow    = SS
 HANDOFF_SPEF_typical = TT
 HANDOFF_SPEF_fast    = FF
 
 # $(call handoff_spef,revision,level,corner) is sign-off's extraction.
-handoff_spef = $(SIGNOFF_OUT)/$(2)$(HANDOFF_SUFFIX_$(1))/parasitics/$(3).spef
+handoff_spef = $(HANDOFF_SIGNOFF_$(1))/$(2)/parasitics/$(3).spef
 
 handoff_args = --revision $(1) --root $(ROOT) --layouts $(HANDOFF_LAYOUTS_$(1)) \
-               --views $(HANDOFF_VIEWS_$(1)) --signoff $(SIGNOFF_OUT) \
-               --suffix '$(HANDOFF_SUFFIX_$(1))' --out $(HANDOFF_DIR)/$(1).new
+               --views $(HANDOFF_VIEWS_$(1)) --signoff $(HANDOFF_SIGNOFF_$(1)) \
+               --out $(HANDOFF_DIR)/$(1).new
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-files-,$(HANDOFF_REVISIONS))
 

@@ -66,7 +66,7 @@ def commit(root):
 # ---------------------------------------------------------------- plan
 def plan(args):
     def signoff(level, corner):
-        return os.path.join(args.signoff, level + args.suffix, "parasitics", f"{corner}.spef")
+        return os.path.join(args.signoff, level, "parasitics", f"{corner}.spef")
 
     def layout(level, name):
         return os.path.join(args.layouts, level, name)
@@ -125,7 +125,7 @@ def described(entry, root):
 def load_reports(args, problems):
     reports = {}
     for level in LEVELS:
-        path = os.path.join(args.signoff, level + args.suffix, "report.json")
+        path = os.path.join(args.signoff, level, "report.json")
         if not os.path.isfile(path):
             problems.append(f"missing sign-off report {path} (run not ended or not started)")
             continue
@@ -139,7 +139,7 @@ def load_reports(args, problems):
     return reports
 
 
-def check_sources(entries, args, reports, problems):
+def check_sources(entries, reports, problems):
     missing = {}
     for entry in entries:
         for path in ([entry.source] if entry.source else []) + entry.inputs:
@@ -162,16 +162,16 @@ def check_sources(entries, args, reports, problems):
                 continue
             found = {value for name, value in reports[level]["inputs"].items() if name == key or name.endswith("/" + key)}
             if len(found) != 1:
-                problems.append(f"sign-off report of {level}{args.suffix} gives {len(found)} hashes for an input ending in {key}")
+                problems.append(f"sign-off report of {level} gives {len(found)} hashes for an input ending in {key}")
             elif sha256(path) != found.pop():
-                problems.append(f"{path} is not the file that sign-off of {level}{args.suffix} read")
+                problems.append(f"{path} is not the file that sign-off of {level} read")
 
 
 def check(args):
     problems = []
     entries = plan(args)
     reports = load_reports(args, problems)
-    check_sources(entries, args, reports, problems)
+    check_sources(entries, reports, problems)
     return entries, reports, problems
 
 
@@ -242,8 +242,7 @@ def main():
     parser.add_argument("--root", required=True, help="project root, for the commit and the constraints")
     parser.add_argument("--layouts", required=True, help="folder with the revision's LEVEL/final.* files")
     parser.add_argument("--views", required=True, help="partition views the top was built with")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
-    parser.add_argument("--suffix", default="", help="suffix of the revision's sign-off run folders")
+    parser.add_argument("--signoff", required=True, help="folder of the revision's sign-off runs, one a level")
     parser.add_argument("--out", required=True, help="hand-off folder being written")
     args = parser.parse_args()
     args.root = os.path.abspath(args.root)
