@@ -26,6 +26,33 @@ pps_ctx,setup_slack_ns,0.006099
 pps_ctx,synth_cells,16693
 pps_ctx,timed_endpoints,27908
 pps_ctx,wire_length_um,475943
+pps_ctx-classrun,bench_busy_end_ns,17023.1
+pps_ctx-classrun,bench_busy_start_ns,7936.16
+pps_ctx-classrun,bench_bytes_per_cycle,16
+pps_ctx-classrun,bench_cycles,23218
+pps_ctx-classrun,bench_dense_events_per_cycle,0.39
+pps_ctx-classrun,bench_event_burst_bytes_per_cycle,16
+pps_ctx-classrun,bench_event_burst_flows_bytes_per_cycle,10.223
+pps_ctx-classrun,bench_five_flow_bytes_per_cycle,10.153
+pps_ctx-classrun,bench_idle_end_ns,20618.6
+pps_ctx-classrun,bench_idle_start_ns,18842.6
+pps_ctx-classrun,bench_long_packet_bytes_per_cycle,7.42
+pps_ctx-classrun,bench_swap_baseline_cycles,63
+pps_ctx-classrun,bench_swap_cycles,63
+pps_ctx-classrun,bench_workload_burst_bytes_per_cycle,16
+pps_ctx-classrun,bench_workload_bytes_per_event,25.206
+pps_ctx-classrun,cell_area_um2,4071.2
+pps_ctx-classrun,core_area_um2,32489.4
+pps_ctx-classrun,die_area_um2,33602.9
+pps_ctx-classrun,excepted_endpoints,0
+pps_ctx-classrun,exceptions,4
+pps_ctx-classrun,hold_slack_ns,0.004987
+pps_ctx-classrun,period_ns,0.8888
+pps_ctx-classrun,power_mw,36.5355
+pps_ctx-classrun,setup_slack_ns,0.006099
+pps_ctx-classrun,synth_cells,16693
+pps_ctx-classrun,timed_endpoints,27908
+pps_ctx-classrun,wire_length_um,475943
 pps_lane-base,bench_busy_end_ns,13153.2
 pps_lane-base,bench_busy_start_ns,5515.47
 pps_lane-base,bench_bytes_per_cycle,16
@@ -53,6 +80,33 @@ pps_lane-base,setup_slack_ns,0.057493
 pps_lane-base,synth_cells,23954
 pps_lane-base,timed_endpoints,26948
 pps_lane-base,wire_length_um,213112
+pps_lane-classrun,bench_busy_end_ns,17023.1
+pps_lane-classrun,bench_busy_start_ns,7936.16
+pps_lane-classrun,bench_bytes_per_cycle,16
+pps_lane-classrun,bench_cycles,23218
+pps_lane-classrun,bench_dense_events_per_cycle,0.39
+pps_lane-classrun,bench_event_burst_bytes_per_cycle,16
+pps_lane-classrun,bench_event_burst_flows_bytes_per_cycle,10.223
+pps_lane-classrun,bench_five_flow_bytes_per_cycle,10.153
+pps_lane-classrun,bench_idle_end_ns,20618.6
+pps_lane-classrun,bench_idle_start_ns,18842.6
+pps_lane-classrun,bench_long_packet_bytes_per_cycle,7.42
+pps_lane-classrun,bench_swap_baseline_cycles,63
+pps_lane-classrun,bench_swap_cycles,63
+pps_lane-classrun,bench_workload_burst_bytes_per_cycle,16
+pps_lane-classrun,bench_workload_bytes_per_event,25.206
+pps_lane-classrun,cell_area_um2,5639.6
+pps_lane-classrun,core_area_um2,12363.4
+pps_lane-classrun,die_area_um2,13068.6
+pps_lane-classrun,excepted_endpoints,0
+pps_lane-classrun,exceptions,4
+pps_lane-classrun,hold_slack_ns,0.009091
+pps_lane-classrun,period_ns,0.8888
+pps_lane-classrun,power_mw,34.9196
+pps_lane-classrun,setup_slack_ns,0.047419
+pps_lane-classrun,synth_cells,30084
+pps_lane-classrun,timed_endpoints,31150
+pps_lane-classrun,wire_length_um,269523
 pps_slice-base,bench_busy_end_ns,13153.2
 pps_slice-base,bench_busy_start_ns,5515.47
 pps_slice-base,bench_bytes_per_cycle,16
@@ -81,3 +135,31 @@ pps_slice-base,setup_slack_ns,0.013828
 pps_slice-base,synth_cells,13281
 pps_slice-base,timed_endpoints,20356
 pps_slice-base,wire_length_um,344301
+pps_slice-classrun,bench_busy_end_ns,17023.1
+pps_slice-classrun,bench_busy_start_ns,7936.16
+pps_slice-classrun,bench_bytes_per_cycle,16
+pps_slice-classrun,bench_cycles,23218
+pps_slice-classrun,bench_dense_events_per_cycle,0.39
+pps_slice-classrun,bench_event_burst_bytes_per_cycle,16
+pps_slice-classrun,bench_event_burst_flows_bytes_per_cycle,10.223
+pps_slice-classrun,bench_five_flow_bytes_per_cycle,10.153
+pps_slice-classrun,bench_idle_end_ns,20618.6
+pps_slice-classrun,bench_idle_start_ns,18842.6
+pps_slice-classrun,bench_long_packet_bytes_per_cycle,7.42
+pps_slice-classrun,bench_swap_baseline_cycles,63
+pps_slice-classrun,bench_swap_cycles,63
+pps_slice-classrun,bench_workload_burst_bytes_per_cycle,16
+pps_slice-classrun,bench_workload_bytes_per_event,25.206
+pps_slice-classrun,cell_area_um2,3244.01
+pps_slice-classrun,core_area_um2,104453
+pps_slice-classrun,die_area_um2,105860
+pps_slice-classrun,excepted_endpoints,700
+pps_slice-classrun,exceptions,10
+pps_slice-classrun,hold_slack_ns,0.009575
+pps_slice-classrun,max_delays_ns,10.8888
+pps_slice-classrun,period_ns,0.8888
+pps_slice-classrun,power_mw,187.573
+pps_slice-classrun,setup_slack_ns,0.01498
+pps_slice-classrun,synth_cells,12925
+pps_slice-classrun,timed_endpoints,20580
+pps_slice-classrun,wire_length_um,325465

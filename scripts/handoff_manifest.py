@@ -139,7 +139,7 @@ def load_reports(args, problems):
     return reports
 
 
-def check_sources(entries, reports, problems):
+def check_sources(entries, reports, root, problems):
     missing = {}
     for entry in entries:
         for path in ([entry.source] if entry.source else []) + entry.inputs:
@@ -160,9 +160,13 @@ def check_sources(entries, reports, problems):
         for level, key, path in entry.records:
             if level not in reports or path in missing:
                 continue
-            found = {value for name, value in reports[level]["inputs"].items() if name == key or name.endswith("/" + key)}
+            # A class-run report also records the base layout that its frozen
+            # check reads, so the input is found by its resolved path.
+            target = os.path.realpath(path)
+            found = {value for name, value in reports[level]["inputs"].items()
+                     if name.endswith(key) and os.path.realpath(os.path.join(root, name)) == target}
             if len(found) != 1:
-                problems.append(f"sign-off report of {level} gives {len(found)} hashes for an input ending in {key}")
+                problems.append(f"sign-off report of {level} gives {len(found)} hashes for {shown(path, root)}")
             elif sha256(path) != found.pop():
                 problems.append(f"{path} is not the file that sign-off of {level} read")
 
@@ -171,7 +175,7 @@ def check(args):
     problems = []
     entries = plan(args)
     reports = load_reports(args, problems)
-    check_sources(entries, reports, problems)
+    check_sources(entries, reports, args.root, problems)
     return entries, reports, problems
 
 

@@ -1,0 +1,132 @@
+=======================
+Class-run revision runs
+=======================
+
+1. Lane in the frozen outline
+=============================
+
+The class-run lane (run CL1) is built by the base lane's flow and settings
+from the patched RTL, in the base lane's outline. The floorplan scripts
+derive the pins and macro places from the outline alone, so the lane keeps
+both, and sign-off's frozen check holds the pins, their order and the outline
+to the base lane's final DEF. The base lane is run L6
+(``outline_runs.rst``). Both rows come from the clean run of section 4, and
+the flow's figures are setup at SS and hold at FF in mode ``func``.
+
+The table below sets the two lanes side by side.
+
+=============================== ============== ==============
+Lane                            L6 (base)      CL1 (class-run)
+=============================== ============== ==============
+Cells after synthesis           23,957         30,087
+Registers                       6,026          6,946
+Cell area after synthesis       4,666.9 um2    5,553.8 um2
+Cells placed, taps included     26,317         33,115
+Utilization placed              43.3%          51.4%
+Setup at placement              +70.5 ps       +43.9 ps
+grammar_loop at placement       +133.3 ps      +108.1 ps
+grammar_loop after the tree     +91.4 ps       +56.4 ps
+grammar_loop at global route    +60.1 ps       +15.4 ps
+Hold buffers of the tree step   925            1,265
+Setup, hold after the ECO       +55.9, +10.1   +37.5, +10.1
+grammar_loop after the ECO      +72.7 ps       +41.7 ps
+Global route overflow           0              0
+=============================== ============== ==============
+
+The revision adds 920 registers and 887 um2 of cells after synthesis
+(+19%), where the requirements expected about 8% more lane. The design
+review's lower bound (Hailstone-PPS Specification, Section 13.7) counted
+only the grammar and tables at 36 states, the CLASS registers and the class
+comparators. The run counters and their copies on the load and end-context
+paths, the longest-run selection, the boundary decision, the next byte of
+each beat and the length fields come on top of it. The lane therefore fills
+51.4% of the core against the 47% that the specification expects, and the
+floorplan check's class-run target misses by 4.4 points. The lane still
+places, routes with no overflow and meets timing in the frozen outline, so
+the outline was kept and the function was neither padded nor cut.
+
+Two further lane builds (runs CL2 and CL3) asked whether the flow's
+settings could bring the lane near 47%, and neither did. CL2 synthesized
+with the area goal of synthesis in place of the balanced one. CL3 also
+raised the synthesis effort, placed without timing-driven repair and left
+the ports unbuffered. Both were built through placement from the same
+sources, in scratch checkouts, and neither setting was kept.
+
+=============================== ============== ============== ==============
+Class-run lane at placement     CL1 (kept)     CL2            CL3
+=============================== ============== ============== ==============
+Cells after synthesis           30,087         29,993         29,241
+Cell area after synthesis       5,553.8 um2    5,547.6 um2    5,524.3 um2
+Utilization placed              51.4%          51.3%          50.8%
+Setup at placement              +43.9 ps       +57.1 ps       +34.6 ps
+grammar_loop at placement       +108.1 ps      +117.0 ps      +120.6 ps
+=============================== ============== ============== ==============
+
+Synthesis for area saves 0.1% of the cell area, and dropping every
+placement repair that can be dropped saves 0.6 points, since the repair of
+slew and fanout still adds over 800 buffers. The floorplan log of CL1 gives
+where the core fills before placement:
+
+=============================================== ========== ===========
+Step of the floorplan (CL1)                     Area (um2) Utilization
+=============================================== ========== ===========
+synthesized cells and the three SRAMs           5,570.9    45.1%
+tie cells and the floorplan's timing repair     5,642      45.6%
+scan flops swapped in for 6,946 flops           6,095      49.3%
+taps and end caps                               6,139      49.7%
+placed, with port buffers and timing repair     6,360      51.4%
+=============================================== ========== ===========
+
+The lane stands near 50% before placement adds a single buffer, so no
+setting of synthesis or placement reaches 47% without cutting the
+function. The miss comes from the RTL's size, and the target stays open
+(``signoff/pending``, ``classrun_lane_utilization``).
+
+The worst grammar loop path at placement is 16 cells deep in both lanes,
+through the two AND-OR rounds to a state register. Its arrival grows from
+696.0 to 721.3 ps. Each state bit drives
+36 follow columns instead of 32, and the fuller core places the rounds
+further apart, so the same path carries more load and wire. The review's
+trial build lost 1.9 ps at placement with the grammar alone; the whole
+revision loses 25.2 ps at placement and 31.0 ps after the ECO, and keeps
++108.1 ps at placement against the 60 ps that Section 5.2 asks for.
+
+2. Top on the class-run views
+=============================
+
+The class-run top (run CS1) is synthesized from the patched RTL, whose top
+differs in the register decode and the ID, and placed and routed again on
+the class-run lane's views and the base context partition's views, written
+again from the base partition's routed database. The die, pins and pin
+order are the base top's, and sign-off's frozen check holds them to its
+final DEF. Base top run R8 is set beside it below, both from the clean run
+of section 4, in mode ``func``.
+
+The table below gives both tops' flow figures.
+
+============================= ================== ==================
+Top                           R8 (base)          CS1 (class-run)
+============================= ================== ==================
+Cells placed                  16,876             16,367
+Setup after the tree          +3.5 ps            +15.1 ps
+Setup at global route         -43.4 ps           -17.5 ps
+Setup after routing           -2.6 ps            -23.2 ps
+ECO                           245 cells          263 cells
+Setup, hold after the ECO     +6.3, +10.4 ps     +4.7, +10.1 ps
+============================= ================== ==================
+
+The class-run top's worst paths after routing are the lanes' scan outputs
+to the slice's ``scan_out`` ports in mode ``func``, which the top's
+constraints give half a period outside. Each carries four to six hold
+buffers, which the fast corner's output budget calls for, and the ECO's
+repair took them from -23.2 to +4.7 ps. The base top's worst path after
+its ECO is a lane's ``cfg_rdata`` output. The two tops' placements differ
+as a whole, so no one change is named as the cause.
+
+3. Context partition
+====================
+
+The revision changes no context RTL, only the shared package, so the base
+context partition is reused as built. Its sign-off is run again under the
+revision's sources and bench (``signoff/pps_ctx_classrun.toml``), since the
+top's levels check compares each level's report with the RTL that it ran.
