@@ -301,6 +301,66 @@ short record in this folder.
      - 0
      - 3,339 um2
      - ``signoff_runs.rst``
+   * - CL1
+     - class-run lane
+     - ECO
+     - +37.5 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 5,466 um2 (placed)
+     - ``classrun_runs.rst``
+   * - CL2
+     - class-run lane
+     - placement, synthesis for area
+     - +57.1 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,451 um2 (placed)
+     - ``classrun_runs.rst``
+   * - CL3
+     - class-run lane
+     - placement, no optional repair
+     - +34.6 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,397 um2 (placed)
+     - ``classrun_runs.rst``
+   * - CS1
+     - class-run slice
+     - ECO
+     - +4.7 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 2,582 um2 (placed)
+     - ``classrun_runs.rst``
+   * - L6, C6, R8
+     - base, three levels
+     - sign-off, fourth clean run (PASS)
+     - +57.5, +6.1, +13.8 ps
+     - 0
+     - +9.1, +5.0, +9.9 ps
+     - 0
+     - 0
+     - 4,626, 4,071, 3,339 um2
+     - ``signoff_runs.rst``
+   * - CL1, C6, CS1
+     - class-run, three levels
+     - sign-off, fourth clean run (PASS)
+     - +47.4, +6.1, +15.0 ps
+     - 0
+     - +9.1, +5.0, +9.6 ps
+     - 0
+     - 0
+     - 5,640, 4,071, 3,244 um2
+     - ``classrun_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts) and ``ci_checks.rst`` (the placement gate).

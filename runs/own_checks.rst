@@ -332,3 +332,38 @@ Check                      Result  Figures
 ``targets``                PASS    SLVT 4.3, 7.3, 19.2 and 7.0 %; gated flops 99.9, 99.9, 97.9 and
                                    99.7 %; idle 5.9 % of 49.06 mW; IR sum VDD 2.39 %, VSS 2.28 %
 ========================== ======= ==================================================================
+
+9. Results of the fourth clean run, both revisions
+==================================================
+
+The own checks of both revisions ran side by side at the end of the clean
+``make signoff`` at commit ``58767c8`` (``signoff_runs.rst``, section 9).
+The class-run checks read the revision's build folder, sign-off reports
+and patched sources, and its floorplan check holds the lane to the
+revision's 47% target. Every check passed but that one.
+
+============================== ========= ========= ==========================================================
+Check                          Base      Class-run Figures (base; class-run)
+============================== ========= ========= ==========================================================
+``scan-sim-pps_lane``          PASS      PASS      4 chains, 0 wrong bits; class-run chains of 1,736 and 1,737 flops
+``scan-sim-pps_ctx``           PASS      PASS      4 chains, 0 wrong bits
+``scan-sim-pps_slice``         PASS      PASS      25 chains through the partitions' netlists, 0 wrong bits
+``xcheck-final``               PASS      PASS      no control output unknown 1,016 cycles after reset
+``flat-timing``                PASS      PASS      setup +13.1 ps (SS), hold +6.6 ps (FF); +13.1 ps, +6.4 ps
+``idle-power``                 PASS      PASS      slice idle 2.911 mW; 2.970 mW of standard-cell power
+``targets``                    PASS      PASS      idle 5.9% of 49.06 mW; 5.4% of 54.54 mW. IR sum VDD 2.39%,
+                                                   VSS 2.28%; 2.47%, 2.36%. SLVT slice 7.0%; 8.3%
+``check-floorplan-pps_lane``   PASS      MISS      utilization 43.3% against 43%; 51.4% against 47% (+-1.5)
+``check-floorplan-pps_ctx``    PASS      not run   46.7% against 46%; the class-run revision reuses the layout
+``check-floorplan-pps_slice``  PASS      PASS      channels 12 um or less, pins and scan ports
+============================== ========= ========= ==========================================================
+
+The class-run lane's utilization miss stands in ``signoff/pending`` with
+its cause (``classrun_runs.rst``, section 1). The summary of the run ended
+as follows.
+
+.. code-block:: text
+
+   signoff: classrun-check-floorplan-pps_lane FAILED in 1 s (build/logs/classrun-check-floorplan-pps_lane.log)
+   signoff: classrun-check-floorplan-pps_slice passed in 2 s (build/logs/classrun-check-floorplan-pps_slice.log)
+   signoff: failed: classrun-check-floorplan-pps_lane

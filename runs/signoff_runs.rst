@@ -381,3 +381,44 @@ followed in the same ``make signoff`` passed: the scan shift through every
 chain of the three levels, the four-state check of the final netlists, and
 flat timing with the port paths judged (setup +13.1 ps at SS, hold +6.6 ps
 at FF, both modes, with the sign-off run's parasitics).
+
+9. Fourth clean run, both revisions
+===================================
+
+The restart of the machine ended the fourth clean run before its tops
+began. ``make signoff SIGNOFF_JOBS=14`` was therefore run once more from a
+fresh clone at commit ``58767c8``, on a new machine, with an empty build
+folder and an empty home folder. It rebuilt both revisions to GDS and ran
+all six sign-off configurations and both revisions' own checks in 7,967 s.
+Every level of both revisions gave SIGNOFF PASS, and the base revision's
+figures equal those of the third clean run to the last digit
+(``runs/signoff.csv`` did not change). The class-run revision's runs are
+recorded in ``classrun_runs.rst``, section 4.
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_lane-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's rtl check passed with the ingress's flow-table counters read
+under their netlist index (``[[retimed]]``), as in the rtl-only run at
+``69fb6d3``. The lock check had nothing to compare in the clone, which
+lies outside the project's workspace, and ``signoff lock`` in the
+workspace's checkout at the same commit gave LOCK PASS.
+
+The base revision's mutant survivors are the same as in the third clean
+run: the lane's 3, 15 and 96, the context partition's 1, 16 and 29, and the
+top's 24, 25, 31, 93, 94 and 107 (sections 4 and 7).
+
+================ =========== =========== ========== ============ =========== ===========
+Level            Setup (SS)  Hold        IR VDD     IR VSS       Power (TT)  Mutants
+================ =========== =========== ========== ============ =========== ===========
+``pps_lane``     +57.5 ps    +9.1 ps     0.71%      0.64%        33.35 mW    28/30, 19/20
+``pps_ctx``      +6.1 ps     +5.0 ps     0.31%      0.34%        36.18 mW    27/30, 20/20
+``pps_slice``    +13.8 ps    +9.9 ps     1.68%      1.64%        181.4 mW    27/30, 17/20
+================ =========== =========== ========== ============ =========== ===========
+
+Hold is the worst over every corner, which is SS in the lane (+9.3 ps at
+FF) and FF elsewhere. Coverage of lines and branches is 100% and 99.3% in the
+lane, 100% and 100% in the context partition, and 100% and 99.2% in the top.
