@@ -14,9 +14,10 @@ status. The slice is delivered as one hard block with its own supply grid,
 clock trees, reset synchronizers and scan chains. Its function is given in
 the Hailstone-PPS Specification and its ports in the Hailstone-PPS Interface.
 
-Figures in this datasheet come from the third clean run at commit
-``c8a5cc2`` (layouts L6, C6 and R8) unless a row names another run. Figures
-of the class-run revision stay open until its sign-off runs report.
+Figures in this datasheet come from one clean ``make signoff`` at commit
+``58767c8`` (base layouts L6, C6 and R8, class-run layouts CL1, C6 and CS1)
+unless a row names another run. The base revision's figures equal those of
+the clean run at ``58767c8`` at ``c8a5cc2``.
 
 1.1 Revisions
 -------------
@@ -61,7 +62,7 @@ and 1 stand 2.160 um from the north edge. Each lane holds three
 
 Every signal pin lies on the die edge, on M4 at the west and east edges and
 on M5 at the south edge. The north edge has no pin, and the slice has no
-supply pin (Section 3). The final DEF of the third clean run holds 351 pins,
+supply pin (Section 3). The final DEF of the clean run at ``58767c8`` holds 351 pins,
 counted by edge below.
 
 ====== ===== ==== ================================================ ====================
@@ -154,11 +155,13 @@ above the feed points belongs to the chip. The measured drops at full load
 ================== ====== ========== ========== ======================================
 Level              Limit  VDD        VSS        Run
 ================== ====== ========== ========== ======================================
-lane               1%     0.71%      0.64%      third clean run, ``c8a5cc2``
-context partition  1%     0.31%      0.34%      third clean run, ``c8a5cc2``
-top                2%     1.68%      1.64%      third clean run, ``c8a5cc2``
-sum                3%     2.39%      2.28%      third clean run, ``c8a5cc2``
-class-run sum      3%     open       open       class-run sign-off not reported
+lane               1%     0.71%      0.64%      clean run, ``58767c8``
+context partition  1%     0.31%      0.34%      clean run, ``58767c8``
+top                2%     1.68%      1.64%      clean run, ``58767c8``
+sum                3%     2.39%      2.28%      clean run, ``58767c8``
+class-run lane     1%     0.71%      0.64%      clean run, ``58767c8``
+class-run top      2%     1.76%      1.71%      clean run, ``58767c8``
+class-run sum      3%     2.47%      2.36%      clean run, ``58767c8``
 ================== ====== ========== ========== ======================================
 
 The top's worst points lie over lane 1 (VDD, 11.8 mV) and lane 0 (VSS,
@@ -175,7 +178,7 @@ channels and on M7, M8 and M9 over the whole die. The slice therefore uses
 every layer from M1 to M9 over the whole die.
 
 The specification's top layer is M6 for the partitions and M7 for the top,
-and no net of the third clean run lies above it. M8 and M9 hold only the
+and no net of the clean run at ``58767c8`` lies above it. M8 and M9 hold only the
 grid, whose straps cover 64% of each layer. No chip route has been tried
 across the die, and the layers above M9 are left to the chip. Inside the
 slice, rows keep 1.08 um from every partition edge. The project sets no halo
@@ -214,13 +217,13 @@ because every port budget of Section 5.4 counts from that arrival.
 ================================================== ======== ========== ============ ===============================
 Figure                                             Corner   ``clk``    ``reg_clk``  Run
 ================================================== ======== ========== ============ ===============================
-mean arrival at the top's registers                SS       567.0 ps   156.2 ps     third clean run, ``c8a5cc2``
-mean arrival at the top's registers                TT       433.6 ps   115.1 ps     third clean run, ``c8a5cc2``
-mean arrival at the top's registers                FF       357.2 ps   92.2 ps      third clean run, ``c8a5cc2``
-clock skew, sign-off's figure                      SS       31.7 ps                 third clean run, ``c8a5cc2``
-worst port register from the mean (limit)          SS       18.5 ps    3.2 ps       third clean run, ``c8a5cc2``
+mean arrival at the top's registers                SS       567.0 ps   156.2 ps     clean run, ``58767c8``
+mean arrival at the top's registers                TT       433.6 ps   115.1 ps     clean run, ``58767c8``
+mean arrival at the top's registers                FF       357.2 ps   92.2 ps      clean run, ``58767c8``
+clock skew, sign-off's figure                      SS       31.7 ps                 clean run, ``58767c8``
+worst port register from the mean (limit)          SS       18.5 ps    3.2 ps       clean run, ``58767c8``
                                                             (44.4 ps)  (250 ps)
-worst clock slew of both trees (limit 60 ps)       TT       24.6 ps                 third clean run, ``c8a5cc2``
+worst clock slew of both trees (limit 60 ps)       TT       24.6 ps                 clean run, ``58767c8``
 spread over the top's registers, flow's report     SS       32.4 ps    5.3 ps       layout R8 after the ECO
 ================================================== ======== ========== ============ ===============================
 
@@ -263,7 +266,7 @@ scan ports in ``shift``                          both        5.0 ns     50%    5
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output
 into 10 fF, and the chip must not drive or load the pins harder than that.
 ``rst_n`` and ``reg_rst_n`` are asynchronous and have no budget. The worst
-port paths of the third clean run are the payload input ``pl_data[47]`` at
+port paths of the clean run at ``58767c8`` are the payload input ``pl_data[47]`` at
 +13.8 ps of setup (SS) and the register port input ``rg_wdata[9]`` at
 +9.9 ps of hold (FF), so the budgets leave the slice little margin of its
 own.
@@ -348,7 +351,7 @@ cycles that an access takes is neither specified nor measured.
 =======
 
 Every flop is a scan flop, and the slice has 25 chains stitched by location.
-The chains of the third clean run are listed below, as the shift check
+The chains of the clean run at ``58767c8`` are listed below, as the shift check
 traced them through the final netlists.
 
 ============= ======================== ============= ================================= =================
@@ -375,7 +378,7 @@ In mode ``shift`` the tester drives the following.
 * ``scan_in[24:0]``, with ``scan_out[24:0]`` observed. The longest chain
   needs 1,507 shift cycles, 15.07 us at 10 ns.
 
-In the third clean run shift timing passed with setup at +4,583 ps (SS)
+In the clean run at ``58767c8`` shift timing passed with setup at +4,583 ps (SS)
 and hold at +9.9 ps (FF), and every chain shifted intact in simulation of
 the final netlists. A capture mode (``scan_en`` = 0 with ``test_mode`` = 1)
 is not defined or timed, and no test patterns have been generated.
@@ -390,7 +393,7 @@ without cell delays. Idle is the window after it (14,802.2 to 16,578.2 ns),
 with clocks running and no traffic, on the final netlists. The SRAM share at
 full load adds the specification's estimate of 2.0 mW for each two-port
 macro and 3.5 mW for each bank to what the SRAM views give. All figures
-below come from the third clean run, ``c8a5cc2``.
+below come from the clean run, ``58767c8``.
 
 ============== ====== ========== ========== =========== =========== ===========
 Level          Copies Full load  SRAMs      Cells, full Cells, idle Leakage, TT
@@ -399,7 +402,10 @@ lane           4      33.35 mW   24.42 mW   8.93 mW     0.322 mW    0.425 mW
 context        1      36.18 mW   34.63 mW   1.56 mW     0.577 mW    1.077 mW
 top, own cells 1      11.79 mW   none       11.79 mW    1.048 mW    0.089 mW
 slice                 181.36 mW  132.30 mW  49.06 mW    2.911 mW    2.866 mW
-class-run             open       open       open        open        open
+class-run lane 4      34.92 mW   24.52 mW   10.40 mW    0.348 mW    0.448 mW
+class-run ctx  1      36.54 mW   34.96 mW   1.58 mW     0.577 mW    1.077 mW
+class-run top  1      11.36 mW   none       11.36 mW    1.000 mW    0.094 mW
+class-run sl.         187.57 mW  133.03 mW  54.54 mW    2.970 mW    2.963 mW
 ============== ====== ========== ========== =========== =========== ===========
 
 The slice draws about 259 mA at 0.7 V at full load. Idle standard-cell power
@@ -408,6 +414,12 @@ window the SRAM views give a further 0.389 mW for each lane and 1.036 mW for
 the context partition. Leakage was computed at TT only, and the SRAM views
 give 2.578 mW of the slice's 2.866 mW. Leakage at FF was not computed.
 
+The class-run rows come from the revision's workload run, whose sustained
+window is 7,936.2 to 17,023.1 ns and idle window 18,842.6 to 20,618.6 ns.
+The context partition is the same layout, and its figure differs only by
+the revision's traffic. The class-run slice draws about 268 mA at full load,
+and its idle standard-cell power is 5.4% of full load.
+
 
 10. Views
 =========
@@ -415,10 +427,14 @@ give 2.578 mW of the slice's 2.866 mW. Leakage at FF was not computed.
 10.1 Delivered views
 --------------------
 
-``make handoff`` is to deliver, for each revision, the views below for the
+``make handoff`` delivers, for each revision, the views below for the
 slice (``pps_slice``) and for each partition (``pps_lane``, ``pps_ctx``),
-with a manifest of the files. No hand-off set had been built when this
-datasheet was written, so the list has not been checked against one.
+into ``build/handoff/base`` and ``build/handoff/classrun``. Each folder has
+a ``MANIFEST.csv`` that gives every file's level, kind, source, SHA-256,
+sign-off verdict and commit. Before it writes a set, the target checks that
+every copied file is the one that sign-off read. Both sets were built from
+the clean run's build folder, 33 files each, 660 MB for the base revision
+and 724 MB for the class-run revision.
 
 =========== =============== =======================================================
 View        Corners, modes  Note
@@ -465,53 +481,65 @@ of states 32 to 35.
 11. Known limits
 ================
 
-The following limits stand at the time of writing.
+The following limits apply to release 1.0.
 
-* **The top has no whole SIGNOFF PASS.** Its whole run in the third clean
-  run ended SIGNOFF FAIL on the rtl check alone, which found 16 of 3,827
-  registers differing through seven bits of the ingress's flow-table
-  counters (``u_ingress.flow_packets``) that it could not pair with the
-  netlist's. Those counters are now listed as registers read under another
-  index, and an rtl-only run at ``69fb6d3`` on the same layout passed. Their
-  next states and the flow counts they feed are checked only by the rtl
-  check's random cycles and by the testbench on both netlists, since the
-  equivalence checker's proof of the synthesized top against the RTL ended
-  undecided in all three forms tried (run record "Whole sign-off runs of the
-  frozen RTL", Section 8).
-* **The class-run revision is not signed off.** Its layouts and sign-off
-  runs were under way, and no figure of it is given here.
-* **Mutants survive at every level.** The third clean run left the survivors
-  below. The run record "Whole sign-off runs of the frozen RTL", Sections 4
-  and 7, explains those of the top, and none of them was found to change an
-  output of the slice within the interface. The effects of the lane's
-  survivors have not been analysed.
+* **The class-run revision misses its lane utilization target.** Its lane
+  places at 51.4% of the core against the about 47% that the specification
+  expects, because its RTL synthesizes to 19% more cell area than the base
+  lane where about 8% was planned. Every level of the revision passes
+  sign-off, and the revision is not signed off as a whole for this miss
+  alone (run record "Class-run revision runs", Section 1).
+* **The flow-table counters rest on the rtl check's random cycles.** The
+  top's rtl check reads the ingress's flow-table counters
+  (``u_ingress.flow_packets``) under the netlist's index, since it found no
+  partner for seven of their bits under the RTL's flattened one. Two of
+  their valid bits never changed in its random cycles, and the equivalence
+  checker's proof of the synthesized top against the RTL ended undecided in
+  all three forms tried (run record "Whole sign-off runs of the frozen
+  RTL", Section 8). The testbench checks the flow counts on both netlists.
+* **Mutants survive at every level.** The clean run at ``58767c8`` left the
+  survivors below. The run record "Whole sign-off runs of the frozen RTL",
+  Sections 4 and 7, explains those of the base top, and none of them was
+  found to change an output of the slice within the interface. The top's
+  root-gate and reset-stretch survivors recur in the class-run top under
+  other numbers. The effects of the lanes' survivors and of the class-run
+  top's 32 and 106 have not been analysed.
 
-  ======= ===== ======== =================================================================
-  Level   Draw  Mutant   Change
-  ======= ===== ======== =================================================================
-  lane    all   3        ``u_events.pack_valid`` held at 1 in the count of words used
-  lane    all   15       the root clock gate's test enable held at 1
-  lane    ctrl  96       the event queue's ``busy`` held at 0
-  context all   1        bit 108 of lane 3's load data inverted
-  context all   16       response data forced while its valid is low
-  context all   29       bit 99 of bank 0's save data inverted
-  top     all   24, 25   the top's root gate and lane 3's root gate held open
-  top     all   31       lane 0's ``in_flow_end`` lost, which adds a save of a closed flow
-  top     ctrl  93       lane 3's event packing register loaded in every cycle
-  top     ctrl  94       lane 1's scan drain counter reloaded in every cycle
-  top     ctrl  107      the reset stretch shortened, which no specified minimum forbids
-  ======= ===== ======== =================================================================
+  ========= ======= ===== ======== =================================================================
+  Revision  Level   Draw  Mutant   Change
+  ========= ======= ===== ======== =================================================================
+  base      lane    all   3        ``u_events.pack_valid`` held at 1 in the count of words used
+  base      lane    all   15       the root clock gate's test enable held at 1
+  base      lane    ctrl  96       the event queue's ``busy`` held at 0
+  base      context all   1        bit 108 of lane 3's load data inverted
+  base      context all   16       response data forced while its valid is low
+  base      context all   29       bit 99 of bank 0's save data inverted
+  base      top     all   24, 25   the top's root gate and lane 3's root gate held open
+  base      top     all   31       lane 0's ``in_flow_end`` lost, which adds a save of a closed flow
+  base      top     ctrl  93       lane 3's event packing register loaded in every cycle
+  base      top     ctrl  94       lane 1's scan drain counter reloaded in every cycle
+  base      top     ctrl  107      the reset stretch shortened, which no specified minimum forbids
+  class-run lane    all   3, 16    as the base lane's 3 and 15
+  class-run lane    ctrl  98       as the base lane's 96
+  class-run context all   16       as the base context partition's 16
+  class-run top     all   25, 26   as the base top's 24 and 25
+  class-run top     all   32       lane 2's grammar state loaded in every cycle
+  class-run top     ctrl  93, 105  as the base top's 94 and 107
+  class-run top     ctrl  106      lane 0's context copy chosen while the previous context is carried
+  ========= ======= ===== ======== =================================================================
 
-* **Context mutants 1 and 29 bear on the class-run revision.** They flip
-  bits 99 and 108 of the context word, which the base lanes write as 0 and
-  ignore. The class-run revision keeps its run counters there and reuses
-  the context partition unchanged, and its run of that partition is open.
+* **The class-run bench catches context mutants 1 and 29.** They flip bits
+  99 and 108 of the context word, which the base lanes write as 0 and
+  ignore and the class-run lanes use for their run counters. The context
+  partition's run with the class-run bench caught both.
 * **Seed 8 fails three testbench entries.** ``core_reset``, ``power_up`` and
   ``registers`` fail on seed 8, and the cause was not found. Sign-off runs
   them on their own seeds, where they pass.
 * **Hold margins are small.** After the 8 ps uncertainty the worst hold
   slack is +9.1 ps in the lane (SS), +5.0 ps in the context partition (FF),
-  +9.9 ps in the top (FF) and +6.6 ps in flat timing (FF). The context
+  +9.9 ps in the top (FF) and +6.6 ps in flat timing (FF). The class-run
+  revision has +9.1 ps in the lane, +9.6 ps in the top and +6.4 ps in flat
+  timing. The context
   partition's worst setup path, +6.1 ps, is a port path through five hold
   buffers.
 * **SRAM figures are estimates.** The SRAM timing views are typical only,
@@ -524,9 +552,16 @@ The following limits stand at the time of writing.
   cells' pins and no device was extracted, and it has no antenna rules.
 * **Placement depends on the checkout.** The top placed differently in two
   checkouts in different folders with the same inputs. In one folder the
-  flow repeats exactly.
+  flow repeats exactly, and the last two clean runs, in different folders,
+  gave the same figures.
+* **The timing views model mode func only.** The Liberty views of each
+  level are written in mode ``func`` and leave out the constraints' ``-to``
+  exceptions, so the chip's timing of mode ``shift`` at the slice's ports
+  has no model of the slice's side. The hand-off checks the files that sign-off read;
+  the routed database behind them is not in sign-off's record.
 * **Scan capture is untimed.** Only shift is a test mode, and capture has
   been neither timed nor simulated.
 * **Reserved event bits are a listed crossing.** Bits 0 to 23 of each
-  lane's ``event_data`` are tied constant, and the crossing check takes
-  them as listed without checking them.
+  lane's ``event_data`` (bits 6 to 23 in the class-run revision) are tied
+  constant, and the crossing check takes them as listed without checking
+  them.

@@ -7,86 +7,124 @@ tokens, advances a stack-free grammar state per flow and reports each token as
 a 64-bit event, at 16 bytes a cycle (144 Gb/s). The slice is built in three
 levels: four lane partitions (`pps_lane`, three 128x64 two-port SRAMs each),
 one context partition (`pps_ctx`, eight 256x128 banks holding 2,048 flow
-contexts) and the top (`pps_slice`).
+contexts) and the top (`pps_slice`). The class-run revision adds four
+class-run tokens to each lane and grows the grammar to 36 states on the
+same outlines and pins.
 
 <img src="doc/images/pps_slice_place.png" alt="Placed slice" width="320">
 
-The picture shows the placed slice of top run R8 (`runs/outline_runs.rst`),
+The picture shows the placed base slice of the clean run at `58767c8`,
 with the lanes and the context partition as their placed abstracts; the
 ingress is green, the feeds magenta, the egress yellow and the register
 port cyan.
 
 ## Status
 
-The lane was outlined again at 130.464 x 100.170 um (1.302:1) and every
-level rebuilt on the new outlines (runs L6, C6 and R8 in
-`runs/outline_runs.rst`). From a fresh clone with an empty build folder,
-`make signoff` built every level to GDS at commit `1270f3b`. The top then
-failed on scan-enable slew, which its ECO now repairs, and the bench gained
-the `flow_affinity` sweep and the short reset run, so `make signoff` was run
-again in that clone at commit `c8a5cc2`, keeping the partitions' layouts,
-whose inputs had not changed. At `c8a5cc2` `pps_lane` and `pps_ctx` give
-SIGNOFF PASS with the locked die area goals judged. **The top is not signed
-off**: its run at `c8a5cc2` fails the rtl check, which finds no partner for
-seven bits of the ingress's flow-table counters
-(`runs/signoff_runs.rst`, section 8); every other check that had ended by
-then passed. Figures below name their run; those at placement rest on ideal
-clocks and are estimates.
+Release 1.0 delivers two revisions on the same die, pins and supply grid:
+the base revision (literal tokens, 32 grammar states) and the class-run
+revision (four class-run tokens a lane, 36 states), whose RTL and bench are
+patches in `eco/`. One `make signoff SIGNOFF_JOBS=14` in a fresh clone at
+commit `58767c8`, with an empty build folder and an empty home folder,
+built both revisions to GDS and ran every sign-off configuration and own
+check in 2 h 13 min (`runs/signoff_runs.rst` section 9,
+`runs/classrun_runs.rst` section 4). The commits after it change the
+hand-off script's input matching, the pictures, the documents and the
+records, and no input of a layout or a sign-off run.
 
-| Target | Limit | Measured (third clean run, `c8a5cc2`) | Source |
-|---|---|---|---|
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.3 mW | `runs/signoff_runs.rst`, sections 6 and 8 |
-| Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +6.1 ps, hold +5.0 ps, IR 0.31% VDD and 0.34% VSS, 36.2 mW | `runs/signoff_runs.rst`, sections 6 and 8 |
-| Top, whole sign-off | SIGNOFF PASS | **FAIL on rtl alone** (28 checks passed): setup +13.8 ps, hold +9.9 ps, IR 1.68% VDD and 1.64% VSS, 181.4 mW, DRC and LVS clean | `runs/signoff_runs.rst`, section 8; `signoff/pending` |
-| Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,860 um2 | sign-off goals |
-| Lane aspect ratio | 1.27 to 1.33 | 1.302 | `make check-floorplan-pps_lane` |
-| Lane utilization | 43% | 43.3% | `make check-floorplan-pps_lane` |
-| Context utilization | 46% | 46.7% | `runs/outline_runs.rst` |
-| Channels | 12 um or less | 12.0 um widest | `make check-floorplan-pps_slice` |
-| Global route overflow | none | 0 at every level | `runs/outline_runs.rst` |
-| Grammar loop at placement | +60 ps or better | +133.3 ps (+72.7 ps after the ECO) | `runs/outline_runs.rst` |
-| Cells against the plan | about 116,000 planned | 125,790 synthesized, 175,734 placed with taps, clock trees, hold and repair buffers | `doc/spec.rst` section 2, `scripts/cell_counts.py` |
-| Throughput, workload run with event bursts | at least 16.0 bytes a cycle | 16.000 | sign-off goals, `+test=workload` |
-| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top 100% and 99.2% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | lane 28 and 19, context 27 and 20, top 27 and 17 | sign-off mutants |
-| Static drop, levels added | 3% a rail | 2.39% VDD, 2.28% VSS | `make targets` |
-| SLVT share | 35% or less | lane 4.3%, context 7.3%, top 19.2%, slice 7.0% | `make targets` |
-| Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | `make targets` |
-| Idle power | 15% of full load or less | 5.9% (2.91 mW against 49.06 mW) | `make idle-power`, `make targets` |
-| Flat timing, port paths judged | setup and hold met | setup +13.1 ps (SS), hold +6.6 ps (FF), both modes | `make flat-timing` |
-| Scan shift through every chain | every chain intact | PASS at every level | `make scan-sim-LEVEL` |
-| Four-state reset check | no control output unknown | PASS on the final netlists | `make xcheck-final` |
-| CI | about 20 minutes | 15.6 minutes at `4d90ca7`, 9 passed, 0 failed | `bash .ci/run` |
+- **Base revision: signed off.** SIGNOFF PASS at `pps_lane`, `pps_ctx` and
+  `pps_slice`, with the locked die area goals judged, and every own check
+  passes.
+- **Class-run revision: SIGNOFF PASS at every level, one target open.** Its
+  lane places at 51.4% of the core against the about 47% that the
+  specification expects, so the floorplan check misses and the revision is
+  not signed off as a whole (`signoff/pending`, `classrun_lane_utilization`).
+  Every other own check passes.
 
-Open items stand in `signoff/pending` with their figures: the top's rtl
-check, which finds no partner for seven bits of the ingress's flow-table
-counters. The equivalence checker's proof of the synthesized top against
-the RTL ended undecided, so no own check stands in for it yet. The
-following gaps are known:
+`make handoff` at commit `2406499` wrote both revisions' views from that
+build in 20 s (base
+660 MB, class-run 724 MB). The lock check had nothing to compare in the
+clone, which lies outside the project's workspace; `signoff lock` at the
+same commit in the workspace gave LOCK PASS. Figures at placement rest on
+ideal clocks and are estimates.
 
-- The top's mutants 24, 25 and 94 only hold a clock gate open, and 31 only
-  adds a save of a closed flow. Bench probes on the gates' enables and on
-  the saves caught all four, but sign-off's design check refuses a bench
-  that binds inside the design, and the RTL is frozen, so they stay
-  survivors (`runs/signoff_runs.rst`, section 7). Mutant 91 is now caught
-  by the `flow_affinity` sweep over every flow-table entry.
-- A reset root with no stretch passes `short_reset`, and the specification
-  sets no minimum stretch, so the top's mutant 107 stays a survivor.
-- On seed 8 the `core_reset`, `power_up` and `registers` entries fail, with
-  the bench before the survivor changes too; the cause was not found.
-- The top's placement differs between checkouts in different folders with
-  the same inputs; in one folder the flow repeats exactly.
-- The context partition's worst setup path (+6.1 ps) is a port path with
-  five hold buffers, which the budget from the mean clock arrival calls for.
+| Target | Limit | Base | Class-run | Source |
+|---|---|---|---|---|
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.35 mW | PASS: setup +47.4 ps, hold +9.1 ps, IR 0.71% and 0.64%, 34.92 mW | sign-off reports |
+| Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +6.1 ps, hold +5.0 ps, IR 0.31% and 0.34%, 36.18 mW | PASS with the revision's bench, same layout: 36.54 mW | sign-off reports |
+| Top, whole sign-off | SIGNOFF PASS | PASS: setup +13.8 ps, hold +9.9 ps, IR 1.68% and 1.64%, 181.4 mW, DRC and LVS clean | PASS: setup +15.0 ps, hold +9.6 ps, IR 1.76% and 1.71%, 187.6 mW, DRC and LVS clean | sign-off reports |
+| Frozen outline, pins and pin order | unchanged from the base | the base | 0 changes at lane and top | sign-off `frozen` |
+| Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,860 um2 | the same outlines | sign-off goals |
+| Lane aspect ratio | 1.27 to 1.33 | 1.302 | 1.302 | `make check-floorplan-pps_lane` |
+| Lane utilization | 43% base, about 47% class-run (+-1.5) | 43.3% | **51.4%, missed** | `make check-floorplan-pps_lane`, `make classrun-check-floorplan-pps_lane` |
+| Context utilization | 46% | 46.7% | the same layout | `make check-floorplan-pps_ctx` |
+| Channels | 12 um or less | 12.0 um widest | the same die | `make check-floorplan-pps_slice` |
+| Global route overflow | none | 0 at every level | 0 at every level | `runs/outline_runs.rst`, `runs/classrun_runs.rst` |
+| Grammar loop | +60 ps or better at placement | +133.3 ps placed, +72.7 ps after the ECO | +108.1 ps placed, +41.7 ps after the ECO | `runs/classrun_runs.rst` |
+| Cells against the plan | about 116,000 planned | 125,815 synthesized, 176,194 placed | 149,979 synthesized, 203,104 placed | `doc/spec.rst` section 2, `scripts/cell_counts.py` |
+| Throughput, workload run | at least 16.0 bytes a cycle | 16.000 | 16.000 | sign-off goals |
+| Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top 100% and 99.2% | lane 100% and 99.5%, context 100% and 100%, top 100% and 99.4% | sign-off coverage |
+| Mutants, all and control draws | 85% and 70% | lane 28/30 and 19/20, context 27/30 and 20/20, top 27/30 and 17/20 | lane 28/30 and 19/20, context 29/30 and 20/20, top 27/30 and 17/20 | sign-off mutants |
+| Static drop, levels added | 3% a rail | 2.39% VDD, 2.28% VSS | 2.47% VDD, 2.36% VSS | `make targets` |
+| SLVT share | 35% or less | lane 4.3%, context 7.3%, top 19.2%, slice 7.0% | lane 6.6%, top 19.3%, slice 8.3% | `make targets` |
+| Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | lane 99.9%, slice 99.7% | `make targets` |
+| Idle power | 15% of full load or less | 5.9% (2.911 of 49.06 mW) | 5.4% (2.970 of 54.54 mW) | `make idle-power`, `make targets` |
+| Flat timing, port paths judged | setup and hold met | setup +13.1 ps (SS), hold +6.6 ps (FF) | setup +13.1 ps, hold +6.4 ps | `make flat-timing` |
+| Scan shift through every chain | every chain intact | PASS at every level | PASS at every level | `make scan-sim-LEVEL` |
+| Four-state reset check | no control output unknown | PASS | PASS | `make xcheck-final` |
+| CI | about 20 minutes | 10 passed, 0 failed in 10.7 minutes at `2406499`, both revisions' steps included | | `bash .ci/run` |
 
-The RTL of the base revision is frozen at commit `dd2edae`. The class-run
-revision is specified (`doc/spec.rst` section 13, review rows R20 to R27 in
-`doc/design_review.rst`). Its RTL and its bench and reference model are
-patches in `eco/`, which `make classrun-src` applies to a copy. Its lane
-synthesizes to 30,087 cells, and the revision's bench entries pass on the
-patched RTL on seeds 1 to 3 with the workload at 16.000 bytes a cycle, as
-run outside sign-off. Its sign-off configurations, layout, sign-off and
-hand-off views are not done yet.
+The `make classrun-…` targets run the same checks on the class-run
+revision's build folder.
+
+## Open items and known gaps
+
+- **Class-run lane utilization.** 51.4% of the core against about 47%. The
+  revision's lane synthesizes to 19% more cell area than the base lane,
+  where about 8% was planned, and it already fills 49.7% of the core after
+  the scan swap and the taps. Synthesis for area (51.3%) and placement with
+  every optional repair and the port buffers left out (50.8%) did not close
+  it, and the function is neither cut nor padded
+  (`runs/classrun_runs.rst` section 1).
+- **Mutant survivors.** Base: lane 3, 15 and 96, context 1, 16 and 29, top
+  24, 25, 31, 93, 94 and 107. Class-run: lane 3, 16 and 98, context 16, top
+  25, 26, 32, 93, 105 and 106. The top's 24, 25 and 94 (class-run 25, 26
+  and 93) only hold a clock gate open and 31 only adds a save of a closed
+  flow; bench probes caught them, but sign-off refuses a bench that binds
+  inside the design (`runs/signoff_runs.rst` section 7). A reset root with
+  no stretch passes `short_reset`, and the specification sets no minimum
+  stretch (107, class-run 105). The class-run top's 32 and 106 are not
+  analysed yet.
+- **Flow-table counters.** The top's rtl check reads `u_ingress.flow_packets`
+  under its netlist index (`[[retimed]]` in the top's sign-off
+  configuration). Two of their valid bits (lanes 2 and 3, entry 7) never
+  changed in the check's random cycles, and the equivalence checker's proof
+  of the synthesized top against the RTL ended undecided.
+- **Seed 8.** The `core_reset`, `power_up` and `registers` entries fail on
+  seed 8; the cause was not found. Sign-off runs them on their own seeds.
+- **Placement and the checkout's folder.** The top placed differently in
+  two checkouts in different folders with the same inputs; in one folder
+  the flow repeats exactly, and the last two clean runs in different
+  folders gave the same figures.
+- **Small margins.** The context partition's worst setup path (+6.1 ps) is a
+  port path through five hold buffers, and hold margins are 5 to 10 ps
+  after the 8 ps uncertainty.
+- **Estimates.** The SRAMs have no layout and typical timing views only, so
+  their timing, power and IR are estimates; the kit has no LVS deck and no
+  antenna rules. Scan capture is neither timed nor simulated.
+- **Hand-off views.** The views model mode `func` only and leave out the
+  constraints' `-to` exceptions; the routed database is not in sign-off's
+  record, so the hand-off checks the files that sign-off read.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It delivers, for each revision,
+the GDS, netlists, LEF abstracts, Liberty views at SS, TT and FF, sign-off
+SPEF and each mode's SDC of the slice and both partitions, written by
+`make handoff` into `build/handoff/base` and `build/handoff/classrun`, and
+`doc/integration.rst`. The base revision is signed off. The class-run
+revision passes sign-off at every level and is not signed off as a whole,
+because its lane utilization target is missed; the open items above apply
+to both.
 
 ## Outlines
 
@@ -102,7 +140,8 @@ The outlines below are frozen for both revisions.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the three levels, wrappers for SRAMs, clock gates and synchronizers, and simulation models of the two SRAMs |
+| `rtl/` | SystemVerilog of the three levels, wrappers for SRAMs, clock gates and synchronizers, and simulation models of the two SRAMs; the base revision's RTL, frozen at `dd2edae` |
+| `eco/` | the class-run revision's RTL patch and its bench and reference model patch |
 | `tb/` | self-checking slice testbench and reference model |
 | `model/` | protocol models of flow affinity and the context save and load (`make model`) |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
@@ -129,9 +168,11 @@ never committed.
 | `make equiv-LEVEL NETLIST=FILE` | equivalence of a netlist with the RTL |
 | `make scan-sim-LEVEL`, `make xcheck`, `make flat-timing`, `make targets`, `make idle-power` | the project's own checks of what sign-off does not measure (`runs/own_checks.rst`) |
 | `make model` | both protocol models (needs the Debian package `rumur`) |
-| `make layouts` | every level to GDS: both partitions, their views, then the top |
-| `make signoff` | `make layouts`, a whole sign-off run of each level (the two partitions side by side, then the top), then the scan, four-state, flat timing, idle power and target checks, with a summary of every failure |
+| `make layouts` | every level of both revisions to GDS: the partitions, their views, then the tops |
+| `make signoff` | both revisions' layouts, the six sign-off runs (the four partition runs side by side, then both tops) and both revisions' own checks, with a summary of every failure; sign-off reports go to `build/signoff/LEVEL` and `build/signoff/classrun/LEVEL` |
 | `make classrun-src` | the class-run revision's sources: the frozen RTL, bench and design files with the patches of `eco/` applied, under `build/classrun/src/` |
+| `make classrun-layouts`, `make classrun-STAGE-pps_lane`, `classrun-STAGE-pps_slice` | the class-run lane and top to GDS in `build/classrun/`, on the base context partition |
+| `make classrun-CHECK` | an own check of the class-run revision, for example `classrun-flat-timing` |
 | `make handoff` (`handoff-base`, `handoff-classrun`) | the views chip integration takes, per revision under `build/handoff/REV/`: GDS, netlist, LEF, Liberty and sign-off's SPEF at SS, TT and FF, and each mode's SDC as the timer reads it, for every level, with `MANIFEST.csv`; it fails on an input that is missing or is not the file sign-off read |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
@@ -139,4 +180,6 @@ The test command is `bash .ci/run`. It runs the targets of `make ci` side by
 side: `signoff run --only lock,design,bench,mutants,coverage` at every level, the lane
 flow through placement with its gate, the equivalence check of the placed
 lane netlist against the RTL, `signoff run --early` at every level, and the
-floorplan check, and it ends with a count of passed and failed steps.
+floorplan check, and for the class-run lane `signoff run --only
+lock,design,bench` on the patched sources. It ends with a count of passed
+and failed steps.
