@@ -407,6 +407,17 @@ under their netlist index (``[[retimed]]``), as in the rtl-only run at
 lies outside the project's workspace, and ``signoff lock`` in the
 workspace's checkout at the same commit gave LOCK PASS.
 
+``make signoff SIGNOFF_JOBS=14`` was run again in a fresh checkout of the
+release commit ``49cdd84`` (tag ``v1.0``), in the same folder with an
+empty build folder, and ``make handoff`` after it. The commits between
+``58767c8`` and ``49cdd84`` changed the hand-off script, the pictures and
+the documents. The final DEF of every level of both revisions came out
+byte for byte the same, and the GDS files differ only in their time
+stamps (a layout comparison found no difference). All six runs gave
+SIGNOFF PASS, ``runs/signoff.csv`` did not change, every own check gave the
+same figures and the same single miss, and the run took 7,705 s. Both
+hand-off sets were written at ``49cdd84``.
+
 The base revision's mutant survivors are the same as in the third clean
 run: the lane's 3, 15 and 96, the context partition's 1, 16 and 29, and the
 top's 24, 25, 31, 93, 94 and 107 (sections 4 and 7).

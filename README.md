@@ -27,9 +27,10 @@ patches in `eco/`. One `make signoff SIGNOFF_JOBS=14` in a fresh clone at
 commit `58767c8`, with an empty build folder and an empty home folder,
 built both revisions to GDS and ran every sign-off configuration and own
 check in 2 h 13 min (`runs/signoff_runs.rst` section 9,
-`runs/classrun_runs.rst` section 4). The commits after it change the
-hand-off script's input matching, the pictures, the documents and the
-records, and no input of a layout or a sign-off run.
+`runs/classrun_runs.rst` section 4). The same command at the release commit
+`49cdd84` (tag `v1.0`), which adds the hand-off script's input matching,
+the pictures and the documents, rebuilt the same layouts and gave the same
+verdicts and figures in 2 h 8 min.
 
 - **Base revision: signed off.** SIGNOFF PASS at `pps_lane`, `pps_ctx` and
   `pps_slice`, with the locked die area goals judged, and every own check
@@ -40,8 +41,8 @@ records, and no input of a layout or a sign-off run.
   not signed off as a whole (`signoff/pending`, `classrun_lane_utilization`).
   Every other own check passes.
 
-`make handoff` at commit `2406499` wrote both revisions' views from that
-build in 20 s (base
+`make handoff` at `49cdd84` wrote both revisions' views from that build
+in 21 s (base
 660 MB, class-run 724 MB). The lock check had nothing to compare in the
 clone, which lies outside the project's workspace; `signoff lock` at the
 same commit in the workspace gave LOCK PASS. Figures at placement rest on
@@ -117,7 +118,7 @@ revision's build folder.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It delivers, for each revision,
+Release 1.0 is commit `49cdd84`, tagged `v1.0`. It delivers, for each revision,
 the GDS, netlists, LEF abstracts, Liberty views at SS, TT and FF, sign-off
 SPEF and each mode's SDC of the slice and both partitions, written by
 `make handoff` into `build/handoff/base` and `build/handoff/classrun`, and
