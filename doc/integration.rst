@@ -502,8 +502,9 @@ The following limits apply to release 1.0.
   Sections 4 and 7, explains those of the base top, and none of them was
   found to change an output of the slice within the interface. The top's
   root-gate and reset-stretch survivors recur in the class-run top under
-  other numbers. The effects of the lanes' survivors and of the class-run
-  top's 32 and 106 have not been analysed.
+  other numbers. The class-run top's 106 writes a context that the scan
+  core does not read while the previous context is carried. The effects of
+  the lanes' survivors have not been analysed.
 
   ========= ======= ===== ======== =================================================================
   Revision  Level   Draw  Mutant   Change
@@ -523,7 +524,8 @@ The following limits apply to release 1.0.
   class-run lane    ctrl  98       as the base lane's 96
   class-run context all   16       as the base context partition's 16
   class-run top     all   25, 26   as the base top's 24 and 25
-  class-run top     all   32       lane 2's grammar state loaded in every cycle
+  class-run top     all   32       lane 2's grammar state loaded in every cycle (caught after release
+                                   1.0 by the bench's ``classrun_held_beat`` run)
   class-run top     ctrl  93, 105  as the base top's 94 and 107
   class-run top     ctrl  106      lane 0's context copy chosen while the previous context is carried
   ========= ======= ===== ======== =================================================================

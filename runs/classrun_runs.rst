@@ -205,3 +205,48 @@ SLVT share                 lane 6.6%, top 19.3%, slice 8.3%
 clock-gated flops          lane 99.9%, top 97.9%, slice 99.7%
 floorplan                  lane utilization 51.4% MISS, top PASS
 ========================== ==================================================================
+
+5. Survivors of the class-run top
+=================================
+
+The class-run top's draw left two survivors that the base top does not
+share, 32 and 106. Both were examined after release 1.0, and the bench run
+below was added after it, so the release's sign-off runs did not include
+it.
+
+Mutant 32 holds the grammar state register's enable of lane 2 at 1, so the
+register loads ``state_next`` in every cycle. The token registers that feed
+``state_next`` load only with a pick or a boundary, and nothing clears them
+when the enable is low. While the scan waits in the middle of a packet,
+which the Hailstone-PPS Interface allows by holding ``pl_valid`` low, the
+mutant applies the last beat's tokens again. The bench's random entry
+catches it on seed 2 in the project's simulator, but the draw's entries
+passed under sign-off's own simulation. The new ``classrun_held_beat`` run (in the
+``reg_reset,classrun_runs`` entry of the class-run revision) programs a
+chain of four states on the token "ab" that reports only at its end, and
+holds the second payload beat of 48-byte packets for 4 to 32 cycles right
+after an "ab", in two shapes of eight packets on every lane. A hand-made
+copy of the RTL with the mutant fails it in both simulators (11 failures,
+for example ``slot 135: event 210e00c011000000 seen, expected next:
+010e00c021000000``), and the RTL passes it on seeds 1 to 3. A bench and
+mutants run of the class-run top with the new run gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 1726 s
+   all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   32,all,caught,"test=reg_reset,classrun_runs,classrun_held_beat,classrun"
+
+Mutant 106 lets ``choose_copy`` rise with ``choose_carry`` in lane 0. Then
+``choose_ready`` is already high, so the only change is a write of
+``copy_found`` into ``beat_context``, which the scan core reads only under
+``beat_first && !beat_carry``, and every choice without carry writes it
+again first. ``choose_copy`` reaches no copy claim or release. A monitor in
+a scratch copy, kept out of the bench, saw the mutated condition fire 150
+times across the twelve entries with ``beat_context`` equal to the RTL's at
+all 2,058 scan loads of lane 0. No proof stands behind this: the
+equivalence checker's comparison of the lane RTL with the mutated lane's
+netlist was set up wrongly, since the RTL against its own netlist also came
+out not equivalent, so 106 stays a survivor on the argument above.

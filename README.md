@@ -72,7 +72,7 @@ ideal clocks and are estimates.
 | Flat timing, port paths judged | setup and hold met | setup +13.1 ps (SS), hold +6.6 ps (FF) | setup +13.1 ps, hold +6.4 ps | `make flat-timing` |
 | Scan shift through every chain | every chain intact | PASS at every level | PASS at every level | `make scan-sim-LEVEL` |
 | Four-state reset check | no control output unknown | PASS | PASS | `make xcheck-final` |
-| CI | about 20 minutes | 10 passed, 0 failed in 10.7 minutes at `2406499`, both revisions' steps included | | `bash .ci/run` |
+| CI | about 20 minutes | 10 passed, 0 failed in 10.7 minutes at `2406499` and in 12.1 minutes at `566e237`, both revisions' steps included | | `bash .ci/run` |
 
 The `make classrun-…` targets run the same checks on the class-run
 revision's build folder.
@@ -93,8 +93,12 @@ revision's build folder.
   flow; bench probes caught them, but sign-off refuses a bench that binds
   inside the design (`runs/signoff_runs.rst` section 7). A reset root with
   no stretch passes `short_reset`, and the specification sets no minimum
-  stretch (107, class-run 105). The class-run top's 32 and 106 are not
-  analysed yet.
+  stretch (107, class-run 105). After release 1.0 the class-run bench
+  gained `classrun_held_beat`, which catches the class-run top's 32 (a bench
+  and mutants run of that top: 28 of 30 and 17 of 20 caught); 106 writes a
+  context that the scan core never reads while the previous one is carried,
+  which a scratch monitor confirmed at 2,058 loads, and the equivalence
+  checker gave no valid proof (`runs/classrun_runs.rst` section 5).
 - **Flow-table counters.** The top's rtl check reads `u_ingress.flow_packets`
   under its netlist index (`[[retimed]]` in the top's sign-off
   configuration). Two of their valid bits (lanes 2 and 3, entry 7) never
@@ -115,6 +119,17 @@ revision's build folder.
 - **Hand-off views.** The views model mode `func` only and leave out the
   constraints' `-to` exceptions; the routed database is not in sign-off's
   record, so the hand-off checks the files that sign-off read.
+
+## After release 1.0
+
+The commits after `v1.0` add the records of the release run, and the
+`classrun_held_beat` run to the class-run bench (`eco/`) with its record.
+The class-run layouts are unchanged, and the release's sign-off runs did
+not include that run. With it, the class-run top's bench and mutants checks
+pass (28 of 30 and 17 of 20 caught), the class-run lane and context
+partition pass `--only design,bench`, and CI passes at `566e237` (10
+passed, 0 failed, 12.1 minutes). The class-run levels' whole sign-off has
+not been run again with it.
 
 ## Release 1.0
 
