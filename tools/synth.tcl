@@ -50,7 +50,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # ---------------------------------------------------------------- clock gates
+# Left alone, an inferred gate takes at most six registers. SYNTH_GATE_BITS
+# lets a level put more behind each gate, for fewer gates.
 set_clock_gating -cells ICGx1_ASAP7_75t_R
+if {[info exists ::env(SYNTH_GATE_BITS)] && $::env(SYNTH_GATE_BITS) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits $::env(SYNTH_GATE_BITS)
+}
 
 # ---------------------------------------------------------------- hierarchy
 # A partition is built flat, because the grammar loop and the context-load
