@@ -77,14 +77,14 @@ PLACE_SCRIPTS     = $(addprefix $(ROOT)/flow/common/,scan_stitch.tcl dont_use.tc
 synth-%: $(BUILD)/%/synth.v ;
 
 $(BUILD)/%/synth.inputs: FORCE
-	$(call stamp,$@,$(RTL_$*) $(SDC_$*) $(SYNTHESIS_SCRIPT) $(ROOT)/tools/tools.mk,SYNTH_EFFORT=$(SYNTH_EFFORT))
+	$(call stamp,$@,$(RTL_$*) $(SDC_$*) $(SYNTHESIS_SCRIPT) $(ROOT)/tools/tools.mk,SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS_$*))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@echo "synthesis: $*"
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	DESIGN_NAME=$* SYNTH_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SDC_FILE=$(SDC_$*) RTL_FILES="$(RTL_$*)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS_$*) SDC_FILE=$(SDC_$*) RTL_FILES="$(RTL_$*)" \
 	SYNTH_BLACKBOXES="$(BLACKBOX_$*)" \
 	MACRO_LIBS="$(foreach m,$(MACRO_$*),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
 	MACRO_LEFS="$(foreach m,$(MACRO_$*),$(PLATFORM_DIR)/lef/$(m).lef)" \
