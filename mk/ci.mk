@@ -35,12 +35,14 @@ endef
 $(foreach level,pps_lane pps_ctx pps_slice,$(eval $(call function_rule,$(level))))
 
 # ---------------------------------------------------------------- class-run revision
-# The patches applied to a copy, then the revision's lane configuration:
-# its design description and every bench run on the patched RTL.
+# The patches applied to a copy, the modules rewritten for area proved
+# equal to release 1.0, then the revision's lane configuration: its design
+# description and every bench run on the patched RTL.
 CI_CLASSRUN ?= lock,design,bench
 
 ci-classrun:
 	$(MAKE) --no-print-directory classrun-src
+	$(MAKE) --no-print-directory classrun-module-equiv
 	signoff run signoff/pps_lane_classrun.toml --only $(CI_CLASSRUN) -j $(CI_CORES_pps_lane) --out $(CI_DIR)/function/pps_lane_classrun
 
 # ---------------------------------------------------------------- lane flow

@@ -68,6 +68,18 @@ classrun-top: classrun-views
 
 classrun-layouts: classrun-top
 
+# ---------------------------------------------------------------- area recovery proof
+# Modules rewritten for area after release 1.0 must keep exactly the
+# function of that release's patched RTL. Each is proved equal to it.
+CLASSRUN_EQUIV_REF     ?= 49cdd841e65791d2a993b09f5afb2ea1dfc72e78
+CLASSRUN_EQUIV_MODULES ?= pps_lane_scan_select
+
+.PHONY: classrun-module-equiv
+classrun-module-equiv: classrun-src
+	python3 $(ROOT)/scripts/module_equiv.py --root $(ROOT) --commit $(CLASSRUN_EQUIV_REF) \
+	  --patch classrun_rtl.patch --rtl $(CLASSRUN_DIR)/rtl --work $(CLASSRUN_BUILD)/module_equiv \
+	  --support=pps_lane_scan_lowest.sv -- $(CLASSRUN_EQUIV_MODULES)
+
 # A stage of the revision's lane or top by name, for work on one stage:
 # make classrun-place-pps_lane, classrun-grt-pps_slice. The context
 # partition has no such rule, since its folder is the base build's.
