@@ -8,6 +8,7 @@ RTL_DIR ?= $(ROOT)/rtl
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/equiv.mk
+include $(ROOT)/tools/modules.mk
 
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
