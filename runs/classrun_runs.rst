@@ -250,3 +250,198 @@ all 2,058 scan loads of lane 0. No proof stands behind this: the
 equivalence checker's comparison of the lane RTL with the mutated lane's
 netlist was set up wrongly, since the RTL against its own netlist also came
 out not equivalent, so 106 stays a survivor on the argument above.
+
+6. Area attribution of the class-run lane
+=========================================
+
+The class-run lane's extra area was split over modules, register functions
+and placement repairs before any change of its RTL. The figures come from
+commit ``8247918`` on the RTL of ``a774317``, from ``make synth-pps_lane``,
+``make place-pps_lane``, their ``classrun-`` twins and ``make
+area-attribution``, whose tables are written to ``build/attribution/`` and
+``build/LEVEL/modules/``.
+
+6.1 Area by module
+------------------
+
+The production lane is synthesized flat, so a second synthesis keeps the
+hierarchy and groups each cell into the module it came from
+(``make modules-pps_lane``, ``tools/README.rst`` section 5). Its totals
+differ from the flat builds by -184 cells and -5.8 um2 on the base lane
+(23,773 against 23,957 cells, 4,661.1 against 4,666.9 um2) and by +8 cells
+and +1.5 um2 on the class-run lane (30,095 against 30,087, 5,555.3 against
+5,553.8 um2). Registers are the same in both builds, and the register count
+of every instance prefix in the flat netlists equals the module count
+below. A module's row holds its own cells, without those of its
+submodules, and ``pps_lane_scan_lowest`` is folded into the module around
+it. The last column is the added area of registers and clock gates.
+
+The following table lists the modules by the area that the class-run
+revision adds.
+
+=========================  =========  =========  ========  =====  =====  =========  ========
+Module (instance)          Base um2   Class um2  Added     Share  Regs   Regs       Reg and
+                                                                  added  class-run  gate um2
+=========================  =========  =========  ========  =====  =====  =========  ========
+scan_select (u_select)     117.0      328.1      +211.1    23.6%  +60    132        +20.1
+scan (u_scan, own cells)   215.3      404.9      +189.7    21.2%  +169   668        +56.9
+scan_tables (u_tables)     882.1      1,054.8    +172.7    19.3%  +484   2,902      +167.4
+scan_window (u_window)     54.7       172.5      +117.8    13.2%  +29    150        +9.5
+scan_grammar (u_grammar)   390.3      494.1      +103.8    11.6%  +55    311        +18.0
+scan_event (u_event)       84.5       111.1      +26.6     3.0%   +54    225        +18.4
+context (u_context)        498.5      521.0      +22.5     2.5%   +28    819        +9.4
+config (u_config)          126.9      149.2      +22.2     2.5%   0      32         0.0
+input (u_input)            99.7       109.2      +9.4      1.1%   +28    323        +9.5
+pps_lane, own cells        115.4      122.1      +6.7      0.8%   0      4          0.0
+read (u_read)              136.7      141.5      +4.8      0.5%   +9     265        +3.2
+events (u_events)          84.0       88.1       +4.1      0.5%   +4     200        +1.2
+scan_compare (u_compare)   714.4      716.7      +2.3      0.3%   0      92         0.0
+buffer (u_buffer)          307.3      307.8      +0.6      0.1%   0      823        0.0
+SRAMs and their inverters  834.0      834.0      0.0       0.0%   0      0          0.0
+root clock gate            0.4        0.4        0.0       0.0%   0      0          0.0
+Lane                       4,661.1    5,555.3    +894.2    100%   +920   6,946      +313.6
+=========================  =========  =========  ========  =====  =====  =========  ========
+
+Five scan modules take 89% of the added area. Registers and their clock
+gates make 314 um2 of it, and 580 um2 is logic. The tables' growth is
+nearly all registers, while the selection, the window and the scan core's
+own cells grow by logic: the longest-run selection and the run counters'
+updates in ``u_select`` (+2,022 cells), the class range compares of every
+byte in ``u_window`` (+898 cells) and the load, end-context and boundary
+stages in ``u_scan`` (+1,241 cells, with the new lowest-bit instance).
+
+6.2 Added registers by function
+-------------------------------
+
+The register names of the two flat lane netlists were compared bit by bit,
+and every bit that only the class-run lane has was classified by its RTL
+name (``scripts/register_classes.py``, which holds the name patterns and
+stops on a bit that none matches). The class-run lane has 937 such bits
+and drops 17, for the net 920. The following table gives the classes.
+
+===============================  ===================================================  =====
+Function                         Registers (RTL names)                                Bits
+===============================  ===================================================  =====
+CLASS registers                  ``u_tables.class_range_q`` (4 x 2 x 17),             184
+                                 ``class_length_q`` (4 x 12)
+FOLLOW rows of states 32 to 35   ``u_tables.follow_q[32..35][*]``                     144
+FOLLOW_HI columns                ``u_tables.follow_q[0..31][32..35]``                 128
+STATE entries of states 32-35    ``u_tables.state_token_q``, ``state_start_q``,       28
+                                 ``state_report_q`` [32..35]
+Run counters, select path        ``u_select.runs_q``                                  24
+Run counters, load path          ``u_scan.load_runs_q`` (two stages)                  48
+Run counters, end-context path   ``u_scan.end_runs_q`` (two stages),                  72
+                                 ``u_event.end_runs_q``
+Run selection results            ``u_select.run_length_q``, ``run_class_q``,          36
+                                 ``run_taken_q``
+Context word widening            ``u_input.ctx_rsp_data_q`` and                       56
+                                 ``u_context.beat_context``, bits 32 to 35 and
+                                 99 to 122 (8 state, 48 run counter bits)
+Length fields                    event lengths (``u_grammar.apply_length_q``,         73
+                                 ``result_length_q``, ``u_event.event_length_q``,
+                                 ``u_events.event_length``) 37, boundary lengths 36
+Boundary events                  valid, class, state and carry of ``u_window``,       48
+                                 ``round_*``, ``stage_boundary_*``, ``u_event``,
+                                 ``u_grammar`` and ``u_events.unpack_boundary``
+Grammar state 32 to 36           ``state_q``, ``state_copy_q``, both                  47
+                                 ``end_state_q`` 8, ``load_state_q`` 12,
+                                 ``enter_q``, ``result_next_q`` 16, event state
+                                 field 2, ``state_enable_q`` 1
+Class match flags                ``u_window.class_q``, ``u_scan.match_class_q``       40
+Next byte                        ``u_read.next_in_word``, ``next_wraps``              9
+Event offset narrowed            ``u_event.event_offset_q[15..27]``                   -13
+Events queue word narrowed       ``u_events.unpack_word`` bits 0 to 2 and 60          -4
+Net                                                                                   +920
+===============================  ===================================================  =====
+
+The tables of states 32 to 35 (300 bits) and the CLASS registers (184) make
+over half of the added registers. The run counters and their copies on the
+select, load and end-context paths, with the counter bits of the context
+word, come to 192 bits.
+
+6.3 Placement's increment
+-------------------------
+
+Cell area was read from the floorplan DEF, which already holds the scan
+flops, taps, tie cells and clock gates, and from the DEFs of each
+placement stage (``scripts/place_increment.py``). The scan swap alone adds
+0.073 um2 a flop, so the 920 added flops cost 67 um2 before placement.
+Placement then adds 172.5 um2 to the base lane and 214.1 um2 to the
+class-run lane (6,138.8 to 6,352.9 um2 with the SRAMs). The following table
+counts the cells that are left in the placed lane by the repair that made
+them.
+
+========================================  ==============  ==============  ========
+Change from floorplan to placement        Base            Class-run       Added
+========================================  ==============  ==============  ========
+Design repair in global placement         1,394, 114.6    1,752, 130.5    +15.8
+Port buffers                              508, 37.0       542, 44.1       +7.0
+Timing repair buffers                     0               407, 26.6       +26.6
+Hold buffers                              250, 21.4       262, 22.3       +0.9
+Logic rebuilt by timing repair            108, 9.6        156, 15.1       +5.4
+Design repair after placement             11, 0.8         2, 0.1          -0.7
+Gates sized up, down (net)                372, +5.4       572, -0.7       -6.1
+Threshold swaps                           2,244, 0        3,108, 0        0.0
+Synthesis buffers and logic removed       -231, -17.0     -347, -23.9     -6.9
+Other                                     1, 0.6          0               -0.6
+Total (um2)                               +172.5          +214.1          +41.6
+========================================  ==============  ==============  ========
+
+Cells are given with their area in um2. The class-run lane enters the
+timing repair at -43.8 ps (``u_scan.u_grammar.end_state_q[32]``, under the
+repair's 60 ps grammar margin) where the base lane enters at +47.2 ps, so
+only the class-run repair removes buffers (670) and inserts its own (407).
+
+Each added buffer and hold cell was traced back through the other added
+buffers to the signal that it serves. The next table lists the signals
+whose buffer count grows most.
+
+==================================================  =====  =========  =====
+Signal behind the buffers                           Base   Class-run  Added
+==================================================  =====  =========  =====
+``scan_en`` port (6,946 scan flops)                 334    441        +107
+gates into no register within three gates           94     182        +88
+gates into clock gate enables                       108    177        +69
+gates into ``u_grammar.result_next_q``              14     64         +50
+``u_window.window_q``                               165    212        +47
+``u_tables.token_store_q``                          0      43         +43
+``u_scan.load_state_q``                             0      43         +43
+``u_tables.follow_q``                               0      40         +40
+gates into ``u_window.window_q``                    0      37         +37
+``u_tables.class_length_q``                         0      31         +31
+``u_grammar.enter_q``                               51     68         +17
+``u_grammar.state_q``                               19     34         +15
+``u_select.runs_q``                                 0      13         +13
+All buffers and hold cells                          1,656  2,423      +767
+==================================================  =====  =========  =====
+
+6.4 Largest contributors and what was not attributed
+----------------------------------------------------
+
+The added area lies in the RTL rather than in placement. Of the class-run
+lane's 999 um2 of cells over the base lane at placement, synthesis gives
+887 um2, the scan swap of its 920 added flops 67 um2, the floorplan's tie
+cells and repair 3 um2, and placement's repairs 42 um2 more than they give
+the base lane. The largest single items are the
+longest-run selection in ``u_select`` (211 um2), the scan core's load,
+end-context and boundary stages (190 um2), the tables of states 32 to 35
+with the CLASS registers (173 um2, 484 registers) and the class compares of
+the window (118 um2). The scan enable tree and the clock gate enables take
+most of the added buffers.
+
+The following were not attributed:
+
+- The logic of a module is not split by function. Only registers are, and
+  the 580 um2 of added logic is known by module alone.
+- ``pps_lane_config`` grows by 22 um2 with no register added. Its cause was
+  not traced.
+- Buffers on gates that reach no register within three gates (182) are
+  not named by signal, and a buffer is counted once even where it serves a
+  net split in a tree.
+- Register names were matched in the synthesis netlists. Registers that
+  synthesis drops or joins are not in either set, which the kept register
+  policy makes unlikely but does not prove.
+- The attribution synthesis misses the ``grammar_loop`` path group (SDC-002),
+  so its timing effort on the grammar loop can differ from production.
+- The place report's figure of 6,353 um2 places the increment at 214 um2,
+  not the 221 um2 of the floorplan log's 6,139 and 6,360 in section 1.
