@@ -2,15 +2,27 @@
 # write_top_views.tcl : abstract and timing model of the slice top
 # ============================================================================
 
-set corner $::env(VIEW_CORNER)
+set corner    $::env(VIEW_CORNER)
+set view_name pps_slice_$corner
+if {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne ""} {
+  set view_name $::env(VIEW_NAME)
+}
 
 # ---------------------------------------------------------------- libraries
 # One corner at a time, as for the partitions' views. The partitions enter
-# by their own view of this corner.
+# by their views of this corner in the view's mode (VIEW_PARTITION_LIBS).
+# The flow's list names their func views in VIEW_DIR, which are skipped.
+# The partitions are still read last, so the func model does not change.
 if {[info exists ::env(PLATFORM_TCL)]} {
   source $::env(PLATFORM_TCL)
 }
+set flow_views [file normalize $::env(VIEW_DIR)]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {[file normalize [file dirname $lib]] ne $flow_views} {
+    read_liberty $lib
+  }
+}
+foreach lib $::env(VIEW_PARTITION_LIBS) {
   read_liberty $lib
 }
 
@@ -41,7 +53,7 @@ set_clock_latency -source 0 [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
 # ---------------------------------------------------------------- views
-write_timing_model -library_name pps_slice_$corner $::env(VIEW_LIB)
+write_timing_model -library_name $view_name $::env(VIEW_LIB)
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -6,6 +6,13 @@ set design  $::env(DESIGN_NAME)
 set corner  $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_DIR)
 
+# The func views keep the name LEVEL_CORNER, which the top's flow reads.
+# The hand-off names the other mode's views itself (LEVEL_shift_CORNER).
+set view_name ${design}_$corner
+if {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne ""} {
+  set view_name $::env(VIEW_NAME)
+}
+
 # ---------------------------------------------------------------- libraries
 # One corner a session. With both loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
@@ -49,7 +56,7 @@ set_clock_latency -source 0 [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
 # ---------------------------------------------------------------- views
-write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+write_timing_model -library_name $view_name $out_dir/$view_name.lib
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
