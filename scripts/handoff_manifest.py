@@ -8,6 +8,7 @@ import csv
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -29,6 +30,8 @@ class Entry:
     source: str = ""
     script: str = ""
     inputs: list = field(default_factory=list)
+    # files of the same set that the writing script reads
+    products: list = field(default_factory=list)
     # (sign-off run's level, input it records, file that must match it)
     records: list = field(default_factory=list)
 
@@ -64,6 +67,10 @@ def commit(root):
 
 
 # ---------------------------------------------------------------- plan
+def lib_name(level, mode, corner):
+    return f"{level}_{corner}.lib" if mode == "func" else f"{level}_{mode}_{corner}.lib"
+
+
 def plan(args):
     def signoff(level, corner):
         return os.path.join(args.signoff, level, "parasitics", f"{corner}.spef")
@@ -88,21 +95,33 @@ def plan(args):
         for corner in SPEF_CORNERS:
             entries.append(Entry(f"{level}/{level}_{corner}.spef", level, f"spef {corner}", signoff(level, corner)))
 
+    # A partition's func views are the ones the top was built on. Its shift
+    # views are written from the database and parasitics of the func views.
     for level in PARTITIONS:
         lef = os.path.join(args.views, f"{level}.lef")
         entries.append(Entry(f"{level}/{level}.lef", level, "lef", lef, records=[(TOP, f"views/{level}.lef", lef)]))
         for corner in LIB_CORNERS:
-            lib = os.path.join(args.views, f"{level}_{corner}.lib")
-            entries.append(Entry(f"{level}/{level}_{corner}.lib", level, f"liberty {corner}", lib,
+            lib = os.path.join(args.views, lib_name(level, "func", corner))
+            entries.append(Entry(f"{level}/{lib_name(level, 'func', corner)}", level, f"liberty func {corner}", lib,
                                  records=[(TOP, f"views/{level}_{corner}.lib", lib)]))
+        inputs = [layout(level, "route.odb"), layout(level, "final.spef"),
+                  os.path.join(args.root, "constraints", f"{level}.sdc")]
+        for corner in LIB_CORNERS:
+            entries.append(Entry(f"{level}/{lib_name(level, 'shift', corner)}", level, f"liberty shift {corner}",
+                                 script="write_views.tcl", inputs=inputs))
 
-    for corner, spef in zip(LIB_CORNERS, SPEF_CORNERS):
-        inputs = [layout(TOP, "final.odb"), signoff(TOP, spef)]
-        inputs += [os.path.join(args.views, f"{level}_{corner}.lib") for level in PARTITIONS]
-        if corner == "slow":
-            entries.append(Entry(f"{TOP}/{TOP}.lef", TOP, "lef", script="write_top_views.tcl", inputs=inputs))
-        entries.append(Entry(f"{TOP}/{TOP}_{corner}.lib", TOP, f"liberty {corner}", script="write_top_views.tcl",
-                             inputs=inputs))
+    for mode in MODES:
+        for corner, spef in zip(LIB_CORNERS, SPEF_CORNERS):
+            inputs = [layout(TOP, "final.odb"), signoff(TOP, spef)]
+            products = []
+            if mode == "func":
+                inputs += [os.path.join(args.views, lib_name(level, mode, corner)) for level in PARTITIONS]
+            else:
+                products = [f"{level}/{lib_name(level, mode, corner)}" for level in PARTITIONS]
+            if mode == "func" and corner == "slow":
+                entries.append(Entry(f"{TOP}/{TOP}.lef", TOP, "lef", script="write_top_views.tcl", inputs=inputs))
+            entries.append(Entry(f"{TOP}/{lib_name(TOP, mode, corner)}", TOP, f"liberty {mode} {corner}",
+                                 script="write_top_views.tcl", inputs=inputs, products=products))
 
     for level in LEVELS:
         constraints = os.path.join(args.root, "constraints", f"{level}.sdc")
@@ -118,7 +137,10 @@ def plan(args):
 def described(entry, root):
     if not entry.script:
         return shown(entry.source, root)
-    return f"written by flow/views/{entry.script} from " + " ".join(shown(path, root) for path in entry.inputs)
+    text = f"written by flow/views/{entry.script} from " + " ".join(shown(path, root) for path in entry.inputs)
+    if entry.products:
+        text += " and this set's " + " ".join(entry.products)
+    return text
 
 
 # ---------------------------------------------------------------- sign-off records
@@ -171,11 +193,44 @@ def check_sources(entries, reports, root, problems):
                 problems.append(f"{path} is not the file that sign-off of {level} read")
 
 
+# ---------------------------------------------------------------- func view stamps
+def stamp_hashes(path):
+    # sha256sum lines only; the settings lines that follow them are skipped
+    hashes = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.fullmatch(r"([0-9a-f]{64})  (.+)", line.rstrip("\n"))
+            if match:
+                hashes[os.path.realpath(match.group(2))] = match.group(1)
+    return hashes
+
+
+def check_stamps(args, entries, root, problems):
+    # A shift view must describe the database, parasitics and constraints
+    # that the func views of its level were written from. The stamp that
+    # make views leaves beside them holds their hashes.
+    for level in PARTITIONS:
+        inputs = next(entry.inputs for entry in entries if entry.level == level and entry.kind.startswith("liberty shift"))
+        stamp = os.path.join(args.views, f"{level}.inputs")
+        if not os.path.isfile(stamp):
+            problems.append(f"missing view stamp {stamp}, so the func views' sources are unknown")
+            continue
+        hashes = stamp_hashes(stamp)
+        for path in inputs:
+            recorded = hashes.get(os.path.realpath(path))
+            if recorded is None:
+                problems.append(f"{shown(stamp, root)} does not list {shown(path, root)}: "
+                                f"the func views of {level} were written from other files")
+            elif os.path.isfile(path) and sha256(path) != recorded:
+                problems.append(f"{shown(path, root)} is not the file that the func views of {level} were written from")
+
+
 def check(args):
     problems = []
     entries = plan(args)
     reports = load_reports(args, problems)
     check_sources(entries, reports, args.root, problems)
+    check_stamps(args, entries, args.root, problems)
     return entries, reports, problems
 
 
