@@ -363,4 +363,5 @@ short record in this folder.
      - ``classrun_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
-good and faulty layouts) and ``ci_checks.rst`` (the placement gate).
+good and faulty layouts), ``ci_checks.rst`` (the placement gate) and
+``handoff_views.rst`` (the hand-off's views in mode shift).
