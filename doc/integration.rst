@@ -432,21 +432,58 @@ slice (``pps_slice``) and for each partition (``pps_lane``, ``pps_ctx``),
 into ``build/handoff/base`` and ``build/handoff/classrun``. Each folder has
 a ``MANIFEST.csv`` that gives every file's level, kind, source, SHA-256,
 sign-off verdict and commit. Before it writes a set, the target checks that
-every copied file is the one that sign-off read. Both sets were built from
-the clean run's build folder, 33 files each, 660 MB for the base revision
-and 724 MB for the class-run revision.
+every copied file is the one that sign-off read, and that each partition's
+shift views will be written from the database, parasitics and constraints
+of its func views. A set holds 42 files.
 
-=========== =============== =======================================================
-View        Corners, modes  Note
-=========== =============== =======================================================
-GDS                         the slice's GDS holds the partitions' GDS
-LEF                         outline, pins and obstructions
-Liberty     SS, TT, FF
-netlist                     final netlist after routing and the ECO
-SPEF        SS, TT, FF      one set of RC rules serves every corner in the kit, so
-                            the three files hold the same extraction
-SDC         func, shift     the constraints of Section 5
-=========== =============== =======================================================
+=========== ======================= ===============================================
+View        Corners, modes          Note
+=========== ======================= ===============================================
+GDS                                 the slice's GDS holds the partitions' GDS
+LEF                                 outline, pins and obstructions
+Liberty     SS, TT, FF; func, shift one file a corner and mode
+netlist                             final netlist after routing and the ECO
+SPEF        SS, TT, FF              one set of RC rules serves every corner in the
+                                    kit, so the three files hold the same extraction
+SDC         func, shift             the constraints of Section 5
+=========== ======================= ===============================================
+
+The Liberty files and libraries are named by level, mode and corner as
+follows.
+
+====== ========================== ==============================
+Mode   Name                       Example
+====== ========================== ==============================
+func   ``LEVEL_CORNER``           ``pps_slice_slow.lib``
+shift  ``LEVEL_shift_CORNER``     ``pps_slice_shift_slow.lib``
+====== ========================== ==============================
+
+Every timing view is written in a session that holds one corner only, with
+the built clock trees and without the constraints' driving cell, source
+latency or uncertainty, which the chip adds itself. The partitions' func
+views are those the top was built on. Their shift views come from the same
+routed database and parasitics, and the slice's views of each mode read
+the partitions' views of that mode and corner, with sign-off's extraction
+of the top.
+
+Both modes' views time every scan port: setup and hold on ``scan_in`` and
+clock-to-output on ``scan_out``, against ``clk`` for chains 0 to 23 and
+``reg_clk`` for chain 24. The shift views differ from the func views at the
+clock pins' minimum period and pulse width, at ``rst_n`` and
+``reg_rst_n``, which ``test_mode`` takes past their synchronizers, and in
+the base revision by up to 9.5 ps on the input of each lane's chain 3
+(``scan_in`` 3, 7, 11 and 15). ``scan_en`` and ``test_mode`` have no
+arcs in either mode, because each mode holds them by case analysis, so the
+chip must keep them steady while a mode is timed. The shift views were
+checked on layouts built without sign-off and with the flow's extraction
+in place of sign-off's (run record "Hand-off views in mode shift", Section
+2). A full ``make handoff`` after a full sign-off has not yet run with
+them.
+
+The sets written at ``49cdd84`` from the clean run's build folder held 33
+files each, with Liberty in mode ``func`` only, 660 MB for the base
+revision and 724 MB for the class-run revision. The shift views add about
+16 MB a set.
 
 The SRAM macros have no layout in the GDS. Their cells are empty and stand
 only as their LEF pins and obstructions, so the chip must merge memory
@@ -556,11 +593,15 @@ The following limits apply to release 1.0.
   checkouts in different folders with the same inputs. In one folder the
   flow repeats exactly, and the last two clean runs, in different folders,
   gave the same figures.
-* **The timing views model mode func only.** The Liberty views of each
-  level are written in mode ``func`` and leave out the constraints' ``-to``
-  exceptions, so the chip's timing of mode ``shift`` at the slice's ports
-  has no model of the slice's side. The hand-off checks the files that sign-off read;
-  the routed database behind them is not in sign-off's record.
+* **The shift views have not been through a full hand-off.** The Liberty
+  views of each level are written in modes ``func`` and ``shift``, but the
+  shift views were written only by the hand-off's file targets, on layouts
+  without sign-off and with the flow's extraction in place of sign-off's
+  (run record "Hand-off views in mode shift", Section 3). No chip-level
+  timing run has read them.
+* **The timing views leave out the constraints' -to exceptions.** The
+  hand-off checks the files that sign-off read, and the routed database
+  behind them is not in sign-off's record.
 * **Scan capture is untimed.** Only shift is a test mode, and capture has
   been neither timed nor simulated.
 * **Reserved event bits are a listed crossing.** Bits 0 to 23 of each

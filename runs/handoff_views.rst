@@ -100,13 +100,15 @@ The func views already carry the same kinds of arcs on the scan ports. The
 shift views differ from them at the clock pins (minimum period and pulse
 width), at ``rst_n`` and ``reg_rst_n``, whose setup at SS moves from
 -381.3 ps to +174.3 ps and from +221.3 ps to +585.3 ps because
-``test_mode`` takes them past their synchronizers, and at the slice's
-``scan_in`` 3, 7, 11 and 15, by up to 9.5 ps of setup. The slice's ``scan_in[24]`` differs by 0.02 ps at FF. ``scan_en`` and
-``test_mode`` have no arcs in either mode, since each mode holds them by
-case analysis.
+``test_mode`` takes them past their synchronizers, and at the input of
+each lane's chain 3 (the lane's ``scan_in[3]``, the slice's ``scan_in`` 3,
+7, 11 and 15), by up to 9.5 ps of setup at SS. The slice's ``scan_in[24]``
+differs by 0.02 ps at FF. ``scan_en`` and ``test_mode`` have no arcs in
+either mode, since each mode holds them by case analysis.
 
 The class-run set covers the same ports. Its context partition's shift
-views are identical to the base set's, and its slice gives -209.7 ps of
+views are identical to the base set's, the scan ports of its lane and
+slice have the same figures in both modes, and its slice gives -209.7 ps of
 setup on ``scan_in[0]`` and 775.8 ps from ``clk`` to ``scan_out[0]`` at SS.
 
 2.3 Manifest script
