@@ -116,9 +116,15 @@ revision's build folder.
 - **Estimates.** The SRAMs have no layout and typical timing views only, so
   their timing, power and IR are estimates; the kit has no LVS deck and no
   antenna rules. Scan capture is neither timed nor simulated.
-- **Hand-off views.** The views model mode `func` only and leave out the
-  constraints' `-to` exceptions; the routed database is not in sign-off's
-  record, so the hand-off checks the files that sign-off read.
+- **Hand-off views.** `make handoff` now writes every level's Liberty in
+  modes `func` and `shift`. The shift views were checked by the hand-off's
+  file targets on layouts built without sign-off, with the flow's
+  extraction in place of sign-off's. The func files came out
+  byte-identical to those of the earlier rules, and every shift view times
+  every scan port. A full `make handoff` after a full sign-off has not yet run with
+  them (run record "Hand-off views in mode shift"). The views leave out the
+  constraints' `-to` exceptions, and the routed database is not in
+  sign-off's record, so the hand-off checks the files that sign-off read.
 
 ## After release 1.0
 
@@ -131,12 +137,16 @@ partition pass `--only design,bench`, and CI passes at `566e237` (10
 passed, 0 failed, 12.1 minutes). The class-run levels' whole sign-off has
 not been run again with it.
 
+Later commits make `make handoff` write each level's Liberty in mode
+`shift` beside mode `func`, for both revisions. The layouts and the func
+files are unchanged (see "Hand-off views" above).
+
 ## Release 1.0
 
 Release 1.0 is commit `49cdd84`, tagged `v1.0`. It delivers, for each revision,
-the GDS, netlists, LEF abstracts, Liberty views at SS, TT and FF, sign-off
-SPEF and each mode's SDC of the slice and both partitions, written by
-`make handoff` into `build/handoff/base` and `build/handoff/classrun`, and
+the GDS, netlists, LEF abstracts, Liberty views at SS, TT and FF in mode
+`func`, sign-off SPEF and each mode's SDC of the slice and both
+partitions, written by `make handoff` into `build/handoff/base` and `build/handoff/classrun`, and
 `doc/integration.rst`. The base revision is signed off. The class-run
 revision passes sign-off at every level and is not signed off as a whole,
 because its lane utilization target is missed; the open items above apply
@@ -189,7 +199,7 @@ never committed.
 | `make classrun-src` | the class-run revision's sources: the frozen RTL, bench and design files with the patches of `eco/` applied, under `build/classrun/src/` |
 | `make classrun-layouts`, `make classrun-STAGE-pps_lane`, `classrun-STAGE-pps_slice` | the class-run lane and top to GDS in `build/classrun/`, on the base context partition |
 | `make classrun-CHECK` | an own check of the class-run revision, for example `classrun-flat-timing` |
-| `make handoff` (`handoff-base`, `handoff-classrun`) | the views chip integration takes, per revision under `build/handoff/REV/`: GDS, netlist, LEF, Liberty and sign-off's SPEF at SS, TT and FF, and each mode's SDC as the timer reads it, for every level, with `MANIFEST.csv`; it fails on an input that is missing or is not the file sign-off read |
+| `make handoff` (`handoff-base`, `handoff-classrun`) | the views chip integration takes, per revision under `build/handoff/REV/`: GDS, netlist, LEF, sign-off's SPEF at SS, TT and FF, Liberty at SS, TT and FF in modes `func` (`LEVEL_CORNER.lib`) and `shift` (`LEVEL_shift_CORNER.lib`), and each mode's SDC as the timer reads it, for every level, with `MANIFEST.csv`; it fails on an input that is missing or is not the file sign-off read, and on a partition database that is not the one its func views came from |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
 The test command is `bash .ci/run`. It runs the targets of `make ci` side by
