@@ -593,10 +593,11 @@ The following limits apply to release 1.0.
   checkouts in different folders with the same inputs. In one folder the
   flow repeats exactly, and the last two clean runs, in different folders,
   gave the same figures.
-* **The shift views have not been through a full hand-off.** The Liberty
-  views of each level are written in modes ``func`` and ``shift``, but the
-  shift views were written only by the hand-off's file targets, on layouts
-  without sign-off and with the flow's extraction in place of sign-off's
+* **The shift views have not been through a full hand-off.** Release 1.0
+  delivered Liberty in mode ``func`` only. The hand-off now also writes
+  each level's views in mode ``shift``, but these were written only by the
+  hand-off's file targets, on layouts without sign-off and with the flow's
+  extraction in place of sign-off's
   (run record "Hand-off views in mode shift", Section 3). No chip-level
   timing run has read them.
 * **The timing views leave out the constraints' -to exceptions.** The
