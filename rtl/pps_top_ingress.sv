@@ -153,7 +153,7 @@ module pps_top_ingress (
   // count, and the flow leaves the table when its count reaches 0.
   logic [10:0]      flow_slot    [4][FLOWS];
   logic [FLOWS-1:0] flow_valid   [4];
-  logic [5:0]       flow_packets [4][FLOWS];
+  logic [FLOWS-1:0][5:0] flow_packets [4];
   logic [FLOWS-1:0] flow_match   [4];
   logic [2:0]       packet_flow  [4][FLIGHT];
   logic [5:0]       flight_write [4];
