@@ -122,17 +122,6 @@ scheme = "synchroniser"
 from   = ["u_reset.u_sync_reg.*"]
 reason = "register-port reset level, which holds off core accesses until the port's request is defined"
 
-# ---------------------------------------------------------------- registers read under another index
-# Synthesis keeps the ingress's flow-table counters as [lane][entry][bit].
-# The rtl check reads the RTL's two-level array under a flattened index
-# [lane][6*entry+bit] and, at c8a5cc2, found no partner for seven of the
-# bits 4 and 5 while pairing the other 185. Listed here, their next states
-# and what they feed (the flow counts and flow-valid bits) rest on the
-# check's random runs; the bench passes on both netlists in gatesim.
-[[retimed]]
-registers = ["u_ingress.flow_packets*"]
-reason    = "the check reads u_ingress.flow_packets under a flattened index and pairs only part of it with the netlist's [lane][entry][bit] registers, which synthesis kept under their own names"
-
 # ---------------------------------------------------------------- frozen
 # The revision's top keeps the base top's die, pins and their order.
 [frozen]
