@@ -60,3 +60,27 @@ equiv-%: $(if $(NETLIST),,$(BUILD)/%/synth.v) FORCE
 	EQUIV_EXE=$(EQUIV_EXE) \
 	PYTHON=$(PYTHON) \
 	$(EQUIV_DIR)/check.sh
+
+# ---------------------------------------------------------------- netlist against netlist
+# make equiv-netlists-LEVEL GOLDEN=file NETLIST=file
+#
+# Proves two netlists of a level equal register by register. The library
+# clock gates are taken as enables, because two syntheses share their gates
+# out differently.
+equiv-netlists-%: FORCE
+	@test -n "$(GOLDEN)" && test -n "$(NETLIST)" || { echo "equivalence: give GOLDEN and NETLIST"; exit 1; }
+	@echo "equivalence: $* $(abspath $(NETLIST)) against $(abspath $(GOLDEN))"
+	@LEVEL=$* \
+	WORK=$(shell realpath -m $(BUILD))/$*/equiv_netlists \
+	GOLDEN=$(abspath $(GOLDEN)) \
+	NETLIST=$(abspath $(NETLIST)) \
+	RTL_FILES="$(abspath $(RTL_$*))" \
+	LIBERTY="$(call equiv_libs,$*)" \
+	BLACKBOXES="$(BLACKBOX_$*)" \
+	CLOCKS="$(EQUIV_CLOCKS_$*)" \
+	HOLD="$(EQUIV_HOLD)" \
+	THREADS=$(EQUIV_THREADS) \
+	WALL=$(EQUIV_WALL) \
+	SYNTH_EXE=$(SYNTH_EXE) \
+	EQUIV_EXE=$(EQUIV_EXE) \
+	$(EQUIV_DIR)/netlists.sh
