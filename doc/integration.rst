@@ -526,14 +526,19 @@ The following limits apply to release 1.0.
   lane where about 8% was planned. Every level of the revision passes
   sign-off, and the revision is not signed off as a whole for this miss
   alone (run record "Class-run revision runs", Section 1).
-* **The flow-table counters rest on the rtl check's random cycles.** The
-  top's rtl check reads the ingress's flow-table counters
+* **The flow-table counters rest on the rtl check's random cycles.** In
+  release 1.0 the top's rtl check reads the ingress's flow-table counters
   (``u_ingress.flow_packets``) under the netlist's index, since it found no
   partner for seven of their bits under the RTL's flattened one. Two of
   their valid bits never changed in its random cycles, and the equivalence
   checker's proof of the synthesized top against the RTL ended undecided in
   all three forms tried (run record "Whole sign-off runs of the frozen
   RTL", Section 8). The testbench checks the flow counts on both netlists.
+  After the release the counters are declared so that the check and
+  synthesis name them alike. The resynthesized top is proved equal to the
+  release's synthesis, and the rtl checks of both tops prove every register
+  on layouts built from it (same record, Section 10). The views of release
+  1.0 do not change, and no view has been written from those layouts.
 * **Mutants survive at every level.** The clean run at ``58767c8`` left the
   survivors below. The run record "Whole sign-off runs of the frozen RTL",
   Sections 4 and 7, explains those of the base top, and none of them was

@@ -434,8 +434,6 @@ Hold is the worst over every corner, which is SS in the lane (+9.3 ps at
 FF) and FF elsewhere. Coverage of lines and branches is 100% and 99.3% in the
 lane, 100% and 100% in the context partition, and 100% and 99.2% in the top.
 
-10. Layouts in two checkout folders
-===================================
 
 Section 6 took the top's placement to depend on the checkout's path,
 because a top built in the working build folder had placed differently
@@ -467,3 +465,104 @@ class-run ``pps_slice``     ``49e3bd75485ee871``
 The layouts therefore do not depend on the checkout's folder. The
 difference in section 6 came from the working folder's history, which
 was not kept, so its exact cause was not found.
+=======
+10. Flow-table counters under one name
+======================================
+
+The rtl check reads the RTL with a Yosys script of its own, which it leaves
+in its folder (``rtl/read_slang-written/read.ys``). Its SystemVerilog front
+end makes one signal of each element of an array's outer unpacked
+dimension and packs the rest into that signal's bits, so the check named
+the bits of ``logic [5:0] flow_packets [4][FLOWS]`` by
+``[lane][6*entry+bit]``. Synthesis named the same declaration
+``[lane][entry][bit]``. ``flow_valid`` (``[4]`` of ``[FLOWS-1:0]``) and
+``packet_flow`` came out alike in both. Declarations were tried in scratch
+copies through the check's script and through ``make synth-pps_slice``, and
+each named counter bit 5 of lane 3, entry 4, as the following table shows.
+
+============================================ ============== ===============
+Declaration                                  rtl check      Synthesis
+============================================ ============== ===============
+``logic [5:0] flow_packets [4][FLOWS]``      ``[3][29]``    ``[3][4][5]``
+``logic [FLOWS-1:0][5:0] flow_packets [4]``  ``[3][29]``    ``[3][29]``
+``logic [3:0][FLOWS-1:0][5:0] flow_packets`` ``[173]``      ``[173]``
+============================================ ============== ===============
+
+The second form, one packed vector of entries a lane as in ``flow_valid``,
+was taken at ``02cde66``. It changes the declaration alone, and every use
+still selects a 6-bit count by ``[n][f]``. ``flow_slot`` keeps its two
+unpacked dimensions and its two names; the check has paired its bits in
+every run so far. The ``[[retimed]]`` entry left both top configurations at
+``21099ed``.
+
+The top was synthesized at ``a774317`` and at ``02cde66`` with ``make
+synth-pps_slice``, and the two netlists were proved equal with the
+equivalence checker by
+
+.. code-block:: text
+
+   make equiv-netlists-pps_slice GOLDEN=build/frozen/pps_slice/synth.v NETLIST=build/pps_slice/synth.v
+
+where ``build/frozen/pps_slice/synth.v`` is the netlist of ``a774317``. It
+ended with exit 0 after 23 s: equal register by register in functional mode
+(``scan_en`` and ``test_mode`` held at 0), with clock gates taken as the
+enables of their flip-flops, the partitions compared at their pins and
+glitches on clocks and resets not looked for. The checker paired the
+counters' two names itself. The same step with one gate of the new netlist
+changed ended without a proof (exit 2), and the proof of the new netlist
+against the RTL (``make equiv-pps_slice``) ended undecided after 510 s, as
+in section 8. "Implementation tools", section 5, lists the jobs tried.
+
+The netlists compare as the following table shows.
+
+=================== ================ ================
+Figure              ``a774317``      ``02cde66``
+=================== ================ ================
+Cells               13,286           13,061
+Registers           3,837            3,837
+Cell area           2,042.6 um2      2,030.3 um2
+``synth.v`` SHA-256 ``9c92ff34...``  ``29c71bd3...``
+=================== ================ ================
+
+``make layouts`` rebuilt both revisions at ``21099ed`` in 11 min 24 s, and
+the tops' rtl checks ran on them at ``2a48a49`` with ``--only rtl -j 4``,
+each in its own folder:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 58 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 20 more
+   SIGNOFF PARTIAL pps_slice-base (not signed off): 1 passed; not run: lock, design, ...
+
+   PASS  rtl          6 of 6 items passed, 72 s
+   SIGNOFF PARTIAL pps_slice-classrun (not signed off): 1 passed; not run: lock, design, ...
+
+Both reports give 3834 of 3834 registers' next states, clocks and resets,
+100 of 100 outputs and 1904 of 1904 macro inputs proved equal to the RTL,
+and the check's list of what it left unproved (``points.txt``) is
+empty. The check's results before and after the change are compared in the
+following table.
+
+=========================== ======================== =======================
+Figure                      ``c8a5cc2`` (section 8)  ``2a48a49``
+=========================== ======================== =======================
+Verdict                     FAIL                     PASS
+Registers' next states      16 of 3827 differ        3834 of 3834 proved
+RTL bits with no partner    7                        0
+Time                        2,094 s                  58 s
+=========================== ======================== =======================
+
+Between the two, the runs of section 9 passed with the counters under
+``[[retimed]]``, which left their next states to the random cycles.
+
+The base top's layout changed with its netlist. ``--only slack`` passed on
+it (setup +21.9 ps at SS, hold +10.1 ps at FF, both in mode ``func``). No
+whole sign-off of either top was run on the changed RTL and the new
+layouts. The tops' other checks (among them the bench, coverage and mutants
+on the changed RTL, and the class-run top's frozen check against the new
+base top), the own checks, CI and ``runs/signoff.csv`` are therefore
+unchecked since the change.
+
+10. Layouts in two checkout folders
+============================

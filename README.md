@@ -99,11 +99,15 @@ revision's build folder.
   context that the scan core never reads while the previous one is carried,
   which a scratch monitor confirmed at 2,058 loads, and the equivalence
   checker gave no valid proof (`runs/classrun_runs.rst` section 5).
-- **Flow-table counters.** The top's rtl check reads `u_ingress.flow_packets`
-  under its netlist index (`[[retimed]]` in the top's sign-off
-  configuration). Two of their valid bits (lanes 2 and 3, entry 7) never
-  changed in the check's random cycles, and the equivalence checker's proof
-  of the synthesized top against the RTL ended undecided.
+- **Flow-table counters.** Release 1.0's top rtl check read
+  `u_ingress.flow_packets` under their netlist index (`[[retimed]]`), with
+  their next states left to random cycles. After the release the counters
+  are declared as one packed vector a lane, which the check and synthesis
+  name alike, and the entry is gone. The resynthesized top was proved equal
+  to the release's synthesis, and both tops' rtl checks pass on rebuilt
+  layouts with every register proved ("Whole sign-off runs of the frozen
+  RTL", section 10).
+  Neither top's whole sign-off has been run again since.
 - **Seed 8.** The `core_reset`, `power_up` and `registers` entries fail on
   seed 8; the cause was not found. Sign-off runs them on their own seeds.
 - **Placement and the checkout's folder.** The top placed differently in
@@ -141,6 +145,13 @@ Later commits make `make handoff` write each level's Liberty in mode
 `shift` beside mode `func`, for both revisions. The layouts and the func
 files are unchanged (see "Hand-off views" above).
 
+The ingress's flow-table counters were then declared as one packed vector
+a lane, so that the top's rtl check pairs them by name, and the
+`[[retimed]]` entry left both top configurations. Both tops were laid out
+again, their rtl checks pass and the base top's slack check passes; their
+whole sign-off has not been run again ("Whole sign-off runs of the frozen
+RTL", section 10).
+
 ## Release 1.0
 
 Release 1.0 is commit `49cdd84`, tagged `v1.0`. It delivers, for each revision,
@@ -166,7 +177,7 @@ The outlines below are frozen for both revisions.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the three levels, wrappers for SRAMs, clock gates and synchronizers, and simulation models of the two SRAMs; the base revision's RTL, frozen at `dd2edae` |
+| `rtl/` | SystemVerilog of the three levels, wrappers for SRAMs, clock gates and synchronizers, and simulation models of the two SRAMs; the base revision's RTL, frozen at `dd2edae` but for the declaration of the ingress's flow-table counters (`02cde66`, proved equal) |
 | `eco/` | the class-run revision's RTL patch and its bench and reference model patch |
 | `tb/` | self-checking slice testbench and reference model |
 | `model/` | protocol models of flow affinity and the context save and load (`make model`) |
@@ -192,6 +203,7 @@ never committed.
 | `make views` | abstracts and timing views of the partitions, one corner a session |
 | `make check-floorplan-LEVEL`, `make check-place-LEVEL` | floorplan and scan targets, and the placement gate |
 | `make equiv-LEVEL NETLIST=FILE` | equivalence of a netlist with the RTL |
+| `make equiv-netlists-LEVEL GOLDEN=FILE NETLIST=FILE` | equivalence of two netlists of a level, register by register |
 | `make scan-sim-LEVEL`, `make xcheck`, `make flat-timing`, `make targets`, `make idle-power` | the project's own checks of what sign-off does not measure (`runs/own_checks.rst`) |
 | `make model` | both protocol models (needs the Debian package `rumur`) |
 | `make layouts` | every level of both revisions to GDS: the partitions, their views, then the tops |
