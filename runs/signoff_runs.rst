@@ -557,10 +557,11 @@ Between the two, the runs of section 9 passed with the counters under
 ``[[retimed]]``, which left their next states to the random cycles.
 
 The base top's layout changed with its netlist. ``--only slack`` passed on
-it (setup +21.9 ps at SS, hold +10.1 ps at FF, both in mode ``func``). No
-whole sign-off of either top was run on the changed RTL and the new
-layouts. The tops' other checks (among them the bench, coverage and mutants
-on the changed RTL, and the class-run top's frozen check against the new
+it (setup +21.9 ps at SS, hold +10.1 ps at FF, both in mode ``func``), and
+``--only design,bench`` passed on the changed RTL (14 of 14 and 16 of 16
+items). No whole sign-off of either top was run on the changed RTL and the
+new layouts. The tops' other checks (among them coverage, mutants and
+gatesim, the class-run top's bench, and its frozen check against the new
 base top), the own checks, CI and ``runs/signoff.csv`` are therefore
 unchecked since the change.
 
