@@ -434,38 +434,6 @@ Hold is the worst over every corner, which is SS in the lane (+9.3 ps at
 FF) and FF elsewhere. Coverage of lines and branches is 100% and 99.3% in the
 lane, 100% and 100% in the context partition, and 100% and 99.2% in the top.
 
-
-Section 6 took the top's placement to depend on the checkout's path,
-because a top built in the working build folder had placed differently
-from a clean clone's. That working folder had been built up stage by stage
-over earlier inputs, so the two builds did not start alike. To separate
-the folder from the history, ``make layouts`` was run at commit
-``a774317`` in two fresh checkouts with empty build folders:
-``/work/main`` and ``/var/cache/foldertest/second/checkout/hailstone-pps``,
-whose paths differ in length and depth. The runs took 9 min 4 s and
-11 min 15 s.
-
-Every file that the layouts write outside the flow's work folders was
-compared, 101 in all (DEF, netlists, Liberty views, LEF and GDS of both
-revisions' lanes and tops and of the context partition). The 96 DEF,
-netlist, Liberty and LEF files are byte-identical. The five GDS files
-differ only in their time stamps, and KLayout's layout comparison found
-them equal.
-
-=========================== ====================
-Final DEF                   SHA-256 (first 16)
-=========================== ====================
-``pps_lane``                ``f6f9b31f6606ec4d``
-``pps_ctx``                 ``3d03a253817225e9``
-``pps_slice``               ``15234ce2eea8d6aa``
-class-run ``pps_lane``      ``1a39dbc0733af605``
-class-run ``pps_slice``     ``49e3bd75485ee871``
-=========================== ====================
-
-The layouts therefore do not depend on the checkout's folder. The
-difference in section 6 came from the working folder's history, which
-was not kept, so its exact cause was not found.
-=======
 10. Flow-table counters under one name
 ======================================
 
@@ -565,5 +533,37 @@ gatesim, the class-run top's bench, and its frozen check against the new
 base top), the own checks, CI and ``runs/signoff.csv`` are therefore
 unchecked since the change.
 
-10. Layouts in two checkout folders
-============================
+
+11. Layouts in two checkout folders
+====================================
+
+Section 6 took the top's placement to depend on the checkout's path,
+because a top built in the working build folder had placed differently
+from a clean clone's. That working folder had been built up stage by stage
+over earlier inputs, so the two builds did not start alike. To separate
+the folder from the history, ``make layouts`` was run at commit
+``a774317`` in two fresh checkouts with empty build folders:
+``/work/main`` and ``/var/cache/foldertest/second/checkout/hailstone-pps``,
+whose paths differ in length and depth. The runs took 9 min 4 s and
+11 min 15 s.
+
+Every file that the layouts write outside the flow's work folders was
+compared, 101 in all (DEF, netlists, Liberty views, LEF and GDS of both
+revisions' lanes and tops and of the context partition). The 96 DEF,
+netlist, Liberty and LEF files are byte-identical. The five GDS files
+differ only in their time stamps, and KLayout's layout comparison found
+them equal.
+
+=========================== ====================
+Final DEF                   SHA-256 (first 16)
+=========================== ====================
+``pps_lane``                ``f6f9b31f6606ec4d``
+``pps_ctx``                 ``3d03a253817225e9``
+``pps_slice``               ``15234ce2eea8d6aa``
+class-run ``pps_lane``      ``1a39dbc0733af605``
+class-run ``pps_slice``     ``49e3bd75485ee871``
+=========================== ====================
+
+The layouts therefore do not depend on the checkout's folder. The
+difference in section 6 came from the working folder's history, which
+was not kept, so its exact cause was not found.
