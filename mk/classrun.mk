@@ -44,9 +44,10 @@ $(CLASSRUN_DIR)/.applied: $(CLASSRUN_DIR)/.inputs
 CLASSRUN_BUILD := $(BUILD)/classrun
 
 # The revision's lane fills more of the frozen core than the base lane, so
-# its synthesis puts up to 16 registers behind each clock gate, where at
-# most six go by default, which saves 713 gates.
-CLASSRUN_GATE_BITS ?= 16
+# its synthesis puts up to 24 registers behind each clock gate, where at
+# most six go by default. That leaves 439 gates of 1,239. Wider gates save
+# less, because the tree then buffers behind them.
+CLASSRUN_GATE_BITS ?= 24
 CLASSRUN_MAKE   = $(MAKE) --no-print-directory BUILD=$(CLASSRUN_BUILD) RTL_DIR=$(CLASSRUN_DIR)/rtl \
                   SYNTH_GATE_BITS_pps_lane=$(CLASSRUN_GATE_BITS) \
                   ORFS_VARS_pps_slice='VIEW_DIR=$(CLASSRUN_BUILD)/views "ADDITIONAL_GDS=$(CLASSRUN_BUILD)/pps_lane/final.gds $(CLASSRUN_BUILD)/pps_ctx/final.gds"'

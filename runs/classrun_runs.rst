@@ -445,3 +445,101 @@ The following were not attributed:
   so its timing effort on the grammar loop can differ from production.
 - The place report's figure of 6,353 um2 places the increment at 214 um2,
   not the 221 um2 of the floorplan log's 6,139 and 6,360 in section 1.
+
+7. Third attempt at the lane's utilization
+==========================================
+
+Runs CL2 and CL3 changed flow settings and moved the placed figure by 0.6
+points at most. The third attempt went at the causes of section 6: the
+registers behind the added clock gates, and the logic of the selection.
+Every run below starts from the synthesis of the class-run lane and goes
+through the flow of run CL1 in the frozen outline, and each figure is read
+from the run's own place report and floorplan check.
+
+7.1 Clock gates
+---------------
+
+Synthesis infers a clock gate for each register enable and, left to its own
+estimate, puts three to six registers behind each one. The class-run lane
+had 1,239 gates (0.262 um2 each) for its 6,946 registers, 325 um2 in all,
+and the 920 added registers brought 174 of them. ``SYNTH_GATE_BITS`` lets a
+level raise that bound (``-max_bits``), and the class-run lane takes it
+from ``mk/classrun.mk``. The base levels keep the default, and their
+netlists do not change.
+
+A larger bound saves gates in synthesis, but the tree builder then puts
+buffers behind the gates that drive more sinks, so part of the saving
+returns at clock tree synthesis. The bound was set by the area after the
+tree, as the table below shows, on the RTL of section 7.2.
+
+===== ======== =========== ========== ========== ======== ===================
+Bound Gates    Synthesis   Placed     After tree Setup at grammar_loop
+               cell area   util.      util.      placement at placement
+===== ======== =========== ========== ========== ======== ===================
+6     1,239    5,553.8 um2 51.4%      52.7%      +43.9 ps +108.1 ps
+16    526      5,373.1 um2 50.2%      not run    +56.3 ps +112.2 ps
+24    439      5,356.6 um2 49.7%      51.3%      +47.7 ps +108.0 ps
+32    352      5,330.5 um2 49.5%      51.8%      +44.5 ps +106.2 ps
+===== ======== =========== ========== ========== ======== ===================
+
+The first row is run CL1 on the RTL of release 1.0. With that RTL and a
+bound of 16 the lane placed at 50.0% and reached 51.7% after the tree and
+after routing, and its whole timing group passed sign-off
+(``--only timing``), with setup at +15.8 ps on the input port ``cfg_valid``
+into a gate's enable and hold at +7.4 ps. A gate that drives more sinks
+sits deeper in the tree, so its enable has less time, and that port path
+is the one that the bound tightens. The bound of 24 gives the least area
+after the tree and is the one that the build uses.
+
+7.2 Short runs in the selection
+-------------------------------
+
+The select stage tests a run that started inside the beat against the
+class's minimum and maximum at 28 places (four classes, seven positions
+and predecessors), each a comparison of a 3-bit length with a 6-bit
+bound. The bounds are now decoded once per class into the lengths 1 to 7
+that they admit, and each test looks up its length (commit ``a999ff8``).
+That saves 320 cells and 24.5 um2 in synthesis. The rewritten module was
+proved equal to release 1.0's patched module with Yosys's equivalence
+passes, 5,553 points proven (``make classrun-module-equiv``, which CI
+runs). With the bound decoded as ``>`` instead of ``>=`` the same proof
+fails on 24 points.
+
+The class-run lane's bench and mutants ran on the changed RTL
+(``--only design,bench,mutants``): design 14 of 14, bench 15 of 15 and
+mutants 28 of 30 and 19 of 20, with survivors 3, 16 and 98 as in
+release 1.0.
+
+7.3 What limits the figure
+--------------------------
+
+With both changes the lane places at 49.7% of the core, 1.2 points above
+the top of the target's band of 45.5% to 48.5%. To reach 48.5% another
+150 um2 of cells would have to go. Parts of the RTL were taken out of
+copies of the lane and synthesized again, to see what each part costs,
+and none of these copies is a valid design.
+
+======================================================= ===================
+Part taken out (copy of the lane)                       Synthesis cell area
+======================================================= ===================
+boundary round on the load path (36 x 36 AND-OR)         -90 um2
+boundary decision of a carried packet in the select loop -71 um2
+the same decision taken from a register                  -57 um2
+longest-run tournaments of the selection                 -38 um2
+======================================================= ===================
+
+The load path's boundary round is a full grammar round, and a lane can load
+a context at every packet's first beat, so its AND-OR cannot be shared
+between beats without a bound on how often loads come. The carried
+packet's boundary decision sits at the head of the select stage's loop
+through the gap and the counters, and synthesis spends 57 um2 on speeding
+the rest of the loop around it. Moving that decision out of the loop, or
+giving the load path's round more than one cycle, changes the scan core's
+architecture and the timing of the boundary token that Section 13.4 of
+the specification fixes, so neither was tried in this release. The tables
+of states 32 to 35 and the CLASS registers (484 registers) and the class
+compares (80 byte comparators) are set by the Interface.
+
+The utilization target therefore stays open, with 49.7% as the best
+figure after three attempts (``signoff/pending``,
+``classrun_lane_utilization``).
