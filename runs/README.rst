@@ -331,6 +331,46 @@ short record in this folder.
      - not run
      - 5,397 um2 (placed)
      - ``classrun_runs.rst``
+   * - CL4
+     - class-run lane
+     - ECO, clock gates of 16 on release 1.0's RTL
+     - +15.8 ps
+     - 0
+     - +7.4 ps
+     - not read
+     - not read
+     - 5,300 um2 (placed)
+     - ``classrun_runs.rst``
+   * - CL5
+     - class-run lane
+     - placement, gates of 16, decoded short-run bounds
+     - +56.3 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,320 um2 (placed)
+     - ``classrun_runs.rst``
+   * - CL6
+     - class-run lane
+     - ECO, gates of 24, decoded short-run bounds
+     - +35.5 ps
+     - 0
+     - +8.4 ps
+     - not read
+     - not read
+     - 5,258 um2 (placed)
+     - ``classrun_runs.rst``
+   * - CL7
+     - class-run lane
+     - clock tree, gates of 32, decoded short-run bounds
+     - +44.5 ps (placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,230 um2 (placed)
+     - ``classrun_runs.rst``
    * - CS1
      - class-run slice
      - ECO

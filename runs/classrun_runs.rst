@@ -472,21 +472,24 @@ buffers behind the gates that drive more sinks, so part of the saving
 returns at clock tree synthesis. The bound was set by the area after the
 tree, as the table below shows, on the RTL of section 7.2.
 
-===== ======== =========== ========== ========== ======== ===================
-Bound Gates    Synthesis   Placed     After tree Setup at grammar_loop
-               cell area   util.      util.      placement at placement
-===== ======== =========== ========== ========== ======== ===================
-6     1,239    5,553.8 um2 51.4%      52.7%      +43.9 ps +108.1 ps
-16    526      5,373.1 um2 50.2%      not run    +56.3 ps +112.2 ps
-24    439      5,356.6 um2 49.7%      51.3%      +47.7 ps +108.0 ps
-32    352      5,330.5 um2 49.5%      51.8%      +44.5 ps +106.2 ps
-===== ======== =========== ========== ========== ======== ===================
+===== ===== ======== =========== ========== ========== ======== ============
+Run   Bound Gates    Synthesis   Placed     After tree Setup at grammar_loop
+                     cell area   util.      util.      placement at placement
+===== ===== ======== =========== ========== ========== ======== ============
+CL1   6     1,239    5,553.8 um2 51.4%      52.7%      +43.9 ps +108.1 ps
+CL5   16    526      5,373.1 um2 50.2%      not run    +56.3 ps +112.2 ps
+CL6   24    439      5,356.6 um2 49.7%      51.3%      +47.7 ps +108.0 ps
+CL7   32    352      5,330.5 um2 49.5%      51.8%      +44.5 ps +106.2 ps
+===== ===== ======== =========== ========== ========== ======== ============
 
-The first row is run CL1 on the RTL of release 1.0. With that RTL and a
-bound of 16 the lane placed at 50.0% and reached 51.7% after the tree and
-after routing, and its whole timing group passed sign-off
-(``--only timing``), with setup at +15.8 ps on the input port ``cfg_valid``
-into a gate's enable and hold at +7.4 ps. A gate that drives more sinks
+Run CL1 is release 1.0's lane. Run CL4 took release 1.0's RTL with a
+bound of 16: the lane placed at 50.0% (5,397.6 um2 in synthesis) and
+reached 51.7% after the tree and after routing, and its timing group
+passed sign-off (``--only timing``), with setup at +15.8 ps on the input
+port ``cfg_valid`` into a gate's enable and hold at +7.4 ps. The same RTL
+with a bound of 32 placed at 49.3% and reached 51.9% after the tree. Run
+CL6, routed, passed the timing group with setup at +35.5 ps and hold at
++8.4 ps, with every clock check passing. A gate that drives more sinks
 sits deeper in the tree, so its enable has less time, and that port path
 is the one that the bound tightens. The bound of 24 gives the least area
 after the tree and is the one that the build uses.
