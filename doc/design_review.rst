@@ -17,8 +17,12 @@ findings are added as further rows.
 Each finding is listed below with its failing case, its severity, the fix
 and the testbench run (``+test=NAME``) or flow run that covers it. Rows R20
 to R27 come from the review of the class-run revision's specification. Their
-runs belong to the revision's testbench, which is written with its RTL patch,
-and none of them has run yet.
+runs belong to the revision's testbench, which is applied as a patch with its
+RTL. Every ``classrun_`` run named below is in a bench entry of the
+revision's sign-off configurations, which run the bench on the patched RTL
+of the lane, the context partition and the top, and the revision's floorplan
+check and run table cover the other rows. All of them ran in the clean run
+of release 1.1 (Class-run revision runs, Section 8).
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +276,8 @@ and none of them has run yet.
        selection rules with the boundary token, TOKENS of at most 28 and the
        open-run outcomes at ``pl_flow_new`` and a core reset. Section 13 of
        the specification keeps the implementation.
-     - the reference model's class-run code checked against the Interface
-       alone, and the length and offset fields in every ``classrun_`` run
+     - the length and offset fields, compared with the reference model in
+       every ``classrun_`` run
 
    * - R23
      - Section 10.1 gave the lane outline as 126.144 x 103.680 um, while
@@ -322,8 +326,8 @@ and none of them has run yet.
      - Section 13.7 gives this lower bound, 46.6% of the frozen outline's
        core, lists the parts it leaves out and expects the lane near or
        above 47%. The revision's first synthesis and placement replace it.
-     - the revision's first synthesis and placement, with the utilization in
-       the run table
+     - the revision's synthesis and placement runs CL1 to CL7, with the
+       utilization in the run table
 
    * - R27
      - The base top answers FOLLOW only at even addresses below 0x240 and

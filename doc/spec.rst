@@ -995,9 +995,18 @@ the specification expects. A lane near 47% is within the flow's reach,
 because the base lane placed at 46.9% of an earlier, smaller outline (run
 record "Runs for the second review's cases", Section 3). The revision's first
 synthesis and placement replace this bound, and the run table records them.
-The lane synthesized to 30,087 cells and 5,553.8 um2 with its SRAMs, and it
-placed at 51.4% of the core (run CL1), above the about 47% that the
-specification expects. That target is open.
+The lane first synthesized to 30,087 cells and 5,553.8 um2 with its SRAMs
+and placed at 51.4% of the core (run CL1). Two changes then took it to
+29,396 cells, 5,356.6 um2 and 49.7% (run CL6), with the same function. The
+select stage decodes each class's minimum and maximum once into the short
+run lengths that they admit, instead of comparing a short run's length with
+them at each of its 28 uses, and the lane's synthesis puts up to 24
+registers behind each clock gate instead of up to 6, which leaves 439
+gates of 1,239. The lane still places above the about 47% that the
+specification expects, and that target is open. The load path's boundary
+round (a full round of 36 states, about 90 um2) and the carried packet's
+boundary decision at the head of the select stage's loop (about 60 um2)
+are the largest parts that the architecture above fixes.
 
 The boundary token takes no cycle. The read stage issues one scan beat a
 cycle as in the base revision, the scan core holds no beat back, and the
