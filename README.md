@@ -109,11 +109,14 @@ revision's build folder.
   RTL", section 10).
   Neither top's whole sign-off has been run again since.
 - **Seed 8.** The `core_reset`, `power_up` and `registers` entries fail on
-  seed 8; the cause was not found. Sign-off runs them on their own seeds.
-- **Placement and the checkout's folder.** The top placed differently in
-  two checkouts in different folders with the same inputs; in one folder
-  the flow repeats exactly, and the last two clean runs in different
-  folders gave the same figures.
+  seed 8, and sign-off runs them on their own seeds, where they pass. A run
+  of `+test=core_reset +seed=8` on the base RTL reports 2 events at the
+  core reset against 264 on seed 9, and its one error is the bench's own
+  rule that every lane reports an event after the reset with full lanes
+  ("no event from lane 0"). No event disagrees with the reference model,
+  so the likely cause is the random token table of that seed, which gives
+  lane 0 no event. The bench is locked for release 1.1, so the fix waits
+  until it is open again.
 - **Small margins.** The context partition's worst setup path (+6.1 ps) is a
   port path through five hold buffers, and hold margins are 5 to 10 ps
   after the 8 ps uncertainty.
@@ -204,6 +207,8 @@ never committed.
 | `make check-floorplan-LEVEL`, `make check-place-LEVEL` | floorplan and scan targets, and the placement gate |
 | `make equiv-LEVEL NETLIST=FILE` | equivalence of a netlist with the RTL |
 | `make equiv-netlists-LEVEL GOLDEN=FILE NETLIST=FILE` | equivalence of two netlists of a level, register by register |
+| `make classrun-module-equiv` | the class-run modules rewritten for area after release 1.0, proved equal to that release's patched RTL |
+| `make modules-LEVEL`, `make area-attribution` | cell area by RTL module, and the class-run lane's added registers and placement increment by kind (`runs/classrun_runs.rst` section 6) |
 | `make scan-sim-LEVEL`, `make xcheck`, `make flat-timing`, `make targets`, `make idle-power` | the project's own checks of what sign-off does not measure (`runs/own_checks.rst`) |
 | `make model` | both protocol models (needs the Debian package `rumur`) |
 | `make layouts` | every level of both revisions to GDS: the partitions, their views, then the tops |
@@ -218,6 +223,7 @@ The test command is `bash .ci/run`. It runs the targets of `make ci` side by
 side: `signoff run --only lock,design,bench,mutants,coverage` at every level, the lane
 flow through placement with its gate, the equivalence check of the placed
 lane netlist against the RTL, `signoff run --early` at every level, and the
-floorplan check, and for the class-run lane `signoff run --only
-lock,design,bench` on the patched sources. It ends with a count of passed
+floorplan check, and for the class-run lane the proof of its rewritten
+select module and `signoff run --only lock,design,bench` on the patched
+sources. It ends with a count of passed
 and failed steps.
