@@ -594,10 +594,6 @@ The following limits apply to release 1.0.
   partition), and markers in rules that stock blocks break too are not
   judged. The kit has no LVS deck, so metal and vias were traced to the
   cells' pins and no device was extracted, and it has no antenna rules.
-* **Placement depends on the checkout.** The top placed differently in two
-  checkouts in different folders with the same inputs. In one folder the
-  flow repeats exactly, and the last two clean runs, in different folders,
-  gave the same figures.
 * **The shift views have not been through a full hand-off.** Release 1.0
   delivered Liberty in mode ``func`` only. The hand-off now also writes
   each level's views in mode ``shift``, but these were written only by the

@@ -567,3 +567,51 @@ class-run ``pps_slice``     ``49e3bd75485ee871``
 The layouts therefore do not depend on the checkout's folder. The
 difference in section 6 came from the working folder's history, which
 was not kept, so its exact cause was not found.
+
+12. Release 1.1 clean run
+=========================
+
+``make signoff SIGNOFF_JOBS=14`` was run in a fresh clone at commit
+``7c79c5a``, with an empty build folder and an empty home folder. Against
+release 1.0 the base revision's RTL changes only in the declaration of the
+ingress's flow-table counters (section 10), and its synthesis script gained
+the clock gate bound, which the base levels leave unset. The base lane's and
+context partition's final DEFs are byte for byte those of ``a774317``
+(section 11), and their sign-off figures are those of release 1.0. The top was synthesized, placed and routed
+anew. Every level gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_lane-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's rtl check passed without the ``[[retimed]]`` entry, with every
+register's next state proved:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 1104 s
+
+================ =========== =========== ========== ============ =========== ===========
+Level            Setup (SS)  Hold        IR VDD     IR VSS       Power (TT)  Mutants
+================ =========== =========== ========== ============ =========== ===========
+``pps_lane``     +57.5 ps    +9.1 ps     0.71%      0.64%        33.35 mW    27/30, 19/20
+``pps_ctx``      +6.1 ps     +5.0 ps     0.31%      0.34%        36.18 mW    27/30, 20/20
+``pps_slice``    +21.9 ps    +10.1 ps    1.68%      1.63%        181.39 mW   27/30, 17/20
+================ =========== =========== ========== ============ =========== ===========
+
+The top's worst setup path is an ingress queue register into a clock
+gate's enable (+21.9 ps, +13.8 ps in release 1.0) and its worst hold path
+a scan input of the register block (+10.1 ps). Coverage of lines and
+branches is 100% and 99.3% in the lane, 100% and 100% in the context
+partition, and 100% and 99.2% in the top.
+
+The top's survivors are those of release 1.0 (24, 25, 31, 93, 94 and 107),
+and so are the context partition's (1, 16 and 29). The lane's draw caught
+27 of 30, one fewer than in release 1.0: besides 3, 15 and 96, mutant 19
+survived. It inverts bit 0 of a written token length only in the test
+``length >= 4'd2`` of ``align_length``, and that test does not depend on
+bit 0 for any 4-bit value, so the mutant cannot change the lane's
+function. The sign-off tool did not prove it equivalent in this run, and
+its verdict in release 1.0's run is not on record.
