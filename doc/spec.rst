@@ -52,11 +52,11 @@ top         ``pps_slice``  top                           9,000 own     none
 =========== ============== ============================= ============= ==============================================
 
 The slice was planned at 115,500 cells and 20 macros. With ``TOKENS`` at 16,
-the bottom of its range, synthesis gives 125,790 cells and the 20 macros, and
-the final layout holds 176,194 instances, taps included and fill left out.
+the bottom of its range, synthesis gives 125,565 cells and the 20 macros, and
+the final layout holds 176,746 instances, taps included and fill left out.
 The planned sizes are replaced by these measured figures, which
 ``scripts/cell_counts.py`` gives from the synthesis reports and the final DEF
-of each level (layouts L6, C6 and R8 of the clean run at ``58767c8``). The counts below include the macros
+of each level (layouts L6, C6 and R9 of the clean run at ``7c79c5a``). The counts below include the macros
 and, at the top, the five partition instances. Logic under synthesis names
 covers the synthesized cells as resized by repair, less the buffers that
 repair removed, plus cells that the flow names after an existing instance.
@@ -66,8 +66,8 @@ Level   Copies Synthesis Logic under synthesis names Taps   Clock tree Hold buff
 ======= ====== ========= =========================== ====== ========== ============ ============== =======
 lane    4      23,957    24,079                      1,514  221        1,228        2,023          29,065
 context 1      16,701    16,056                      3,476  464        4,263        4,244          28,503
-top     1      13,286    12,657                      7,134  381        2,603        8,656          31,431
-slice          125,815   125,029                     16,666 1,729      11,778       20,992         176,194
+top     1      13,061    12,753                      7,134  334        3,255        8,507          31,983
+slice          125,590   125,125                     16,666 1,682      12,430       20,843         176,746
 ======= ====== ========= =========================== ====== ========== ============ ============== =======
 
 Scan adds no cell: every flop is swapped for its scan twin in place, and the
@@ -75,7 +75,7 @@ chains are stitched through the flops' own scan inputs. It adds area instead,
 since a scan flop is larger. Taps are the well taps and the end caps of
 every row, and the top's rows, cut around the five partitions, have the most
 ends. The class-run revision was planned at about 8% more lane, and its
-lane synthesizes to 30,087 cells, 26% more, so that its slice places 203,104
+lane synthesizes to 29,396 cells, 23% more, so that its slice places 201,026
 instances (section 13). The
 sign-off limits allow each level twice its planned cells.
 

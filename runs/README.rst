@@ -401,6 +401,26 @@ short record in this folder.
      - 0
      - 5,640, 4,071, 3,244 um2
      - ``classrun_runs.rst``
+   * - L6, C6, R9
+     - base, three levels
+     - sign-off, release 1.1 clean run (PASS)
+     - +57.5, +6.1, +21.9 ps
+     - 0
+     - +9.1, +5.0, +10.1 ps
+     - 0
+     - 0
+     - 4,626, 4,071, 3,397 um2
+     - ``signoff_runs.rst``
+   * - CL6, C6, CS2
+     - class-run, three levels
+     - sign-off, release 1.1 clean run (PASS)
+     - +35.5, +6.1, +32.7 ps
+     - 0
+     - +8.4, +5.0, +10.2 ps
+     - 0
+     - 0
+     - 5,483, 4,071, 3,224 um2
+     - ``classrun_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts), ``ci_checks.rst`` (the placement gate) and

@@ -95,18 +95,18 @@ pps_lane-classrun,bench_swap_baseline_cycles,63
 pps_lane-classrun,bench_swap_cycles,63
 pps_lane-classrun,bench_workload_burst_bytes_per_cycle,16
 pps_lane-classrun,bench_workload_bytes_per_event,25.206
-pps_lane-classrun,cell_area_um2,5639.6
+pps_lane-classrun,cell_area_um2,5483.03
 pps_lane-classrun,core_area_um2,12363.4
 pps_lane-classrun,die_area_um2,13068.6
 pps_lane-classrun,excepted_endpoints,0
 pps_lane-classrun,exceptions,4
-pps_lane-classrun,hold_slack_ns,0.009091
+pps_lane-classrun,hold_slack_ns,0.008434
 pps_lane-classrun,period_ns,0.8888
-pps_lane-classrun,power_mw,34.9196
-pps_lane-classrun,setup_slack_ns,0.047419
-pps_lane-classrun,synth_cells,30084
-pps_lane-classrun,timed_endpoints,31150
-pps_lane-classrun,wire_length_um,269523
+pps_lane-classrun,power_mw,33.185
+pps_lane-classrun,setup_slack_ns,0.035456
+pps_lane-classrun,synth_cells,29393
+pps_lane-classrun,timed_endpoints,29550
+pps_lane-classrun,wire_length_um,265591
 pps_slice-base,bench_busy_end_ns,13153.2
 pps_slice-base,bench_busy_start_ns,5515.47
 pps_slice-base,bench_bytes_per_cycle,16
@@ -122,19 +122,19 @@ pps_slice-base,bench_swap_baseline_cycles,62
 pps_slice-base,bench_swap_cycles,62
 pps_slice-base,bench_workload_burst_bytes_per_cycle,16
 pps_slice-base,bench_workload_bytes_per_event,25.045
-pps_slice-base,cell_area_um2,3339.11
+pps_slice-base,cell_area_um2,3396.98
 pps_slice-base,core_area_um2,104453
 pps_slice-base,die_area_um2,105860
 pps_slice-base,excepted_endpoints,700
 pps_slice-base,exceptions,10
-pps_slice-base,hold_slack_ns,0.009903
+pps_slice-base,hold_slack_ns,0.010069
 pps_slice-base,max_delays_ns,10.8888
 pps_slice-base,period_ns,0.8888
-pps_slice-base,power_mw,181.356
-pps_slice-base,setup_slack_ns,0.013828
-pps_slice-base,synth_cells,13281
+pps_slice-base,power_mw,181.386
+pps_slice-base,setup_slack_ns,0.021928
+pps_slice-base,synth_cells,13056
 pps_slice-base,timed_endpoints,20356
-pps_slice-base,wire_length_um,344301
+pps_slice-base,wire_length_um,344365
 pps_slice-classrun,bench_busy_end_ns,17023.1
 pps_slice-classrun,bench_busy_start_ns,7936.16
 pps_slice-classrun,bench_bytes_per_cycle,16
@@ -150,16 +150,16 @@ pps_slice-classrun,bench_swap_baseline_cycles,63
 pps_slice-classrun,bench_swap_cycles,63
 pps_slice-classrun,bench_workload_burst_bytes_per_cycle,16
 pps_slice-classrun,bench_workload_bytes_per_event,25.206
-pps_slice-classrun,cell_area_um2,3244.01
+pps_slice-classrun,cell_area_um2,3223.61
 pps_slice-classrun,core_area_um2,104453
 pps_slice-classrun,die_area_um2,105860
 pps_slice-classrun,excepted_endpoints,700
 pps_slice-classrun,exceptions,10
-pps_slice-classrun,hold_slack_ns,0.009575
+pps_slice-classrun,hold_slack_ns,0.010153
 pps_slice-classrun,max_delays_ns,10.8888
 pps_slice-classrun,period_ns,0.8888
-pps_slice-classrun,power_mw,187.573
-pps_slice-classrun,setup_slack_ns,0.01498
-pps_slice-classrun,synth_cells,12925
+pps_slice-classrun,power_mw,180.458
+pps_slice-classrun,setup_slack_ns,0.032718
+pps_slice-classrun,synth_cells,12821
 pps_slice-classrun,timed_endpoints,20580
-pps_slice-classrun,wire_length_um,325465
+pps_slice-classrun,wire_length_um,327044

@@ -615,3 +615,22 @@ survived. It inverts bit 0 of a written token length only in the test
 bit 0 for any 4-bit value, so the mutant cannot change the lane's
 function. The sign-off tool did not prove it equivalent in this run, and
 its verdict in release 1.0's run is not on record.
+
+The run took 12,419 s: layouts 528 s, the four partition runs 4,482 s
+side by side, the two tops 6,225 s and both revisions' own checks 1,184 s.
+Every own check of the base revision passed. Flat timing gave setup at
++20.5 ps (SS) and hold at +6.5 ps (FF) in mode func, the slice's idle
+power is 2.857 mW against 49.084 mW at full load (5.8%), the IR sum 2.39%
+on VDD and 2.28% on VSS, the SLVT share of the slice 7.4% (top 21.4%), and
+99.7% of the slice's flops are behind a clock gate. ``make signoff`` exits
+non-zero for the class-run lane's floorplan check alone
+(``classrun_runs.rst``, section 8).
+
+``make handoff`` then wrote both revisions' sets in 127 s, 42 files each
+with the Liberty views in modes func and shift (671 MB base, 734 MB
+class-run). Their manifests give the commit as ``7c79c5a...-dirty``,
+because the sign-off runs had rewritten ``runs/signoff.csv`` in the clone,
+which is the only local change. The file holds the figures of this run.
+The lock check had nothing to compare in the clone, which lies outside
+the project's workspace, and ``signoff lock`` in the workspace gave LOCK
+PASS at the same commit.
