@@ -14,10 +14,11 @@ status. The slice is delivered as one hard block with its own supply grid,
 clock trees, reset synchronizers and scan chains. Its function is given in
 the Hailstone-PPS Specification and its ports in the Hailstone-PPS Interface.
 
-Figures in this datasheet come from one clean ``make signoff`` at commit
-``58767c8`` (base layouts L6, C6 and R8, class-run layouts CL1, C6 and CS1)
-unless a row names another run. The base revision's figures equal those of
-the clean run at ``58767c8`` at ``c8a5cc2``.
+Figures in this datasheet come from the clean ``make signoff`` of release
+1.1 at commit ``7c79c5a`` (base layouts L6, C6 and R9, class-run layouts
+CL6, C6 and CS2) unless a row names another run. The base lane and the
+context partition are the layouts of release 1.0, and where a row names
+the clean run at ``58767c8`` its figure belongs to one of them.
 
 1.1 Revisions
 -------------
@@ -62,7 +63,7 @@ and 1 stand 2.160 um from the north edge. Each lane holds three
 
 Every signal pin lies on the die edge, on M4 at the west and east edges and
 on M5 at the south edge. The north edge has no pin, and the slice has no
-supply pin (Section 3). The final DEF of the clean run at ``58767c8`` holds 351 pins,
+supply pin (Section 3). The final DEF of the clean run at ``7c79c5a`` holds 351 pins,
 counted by edge below.
 
 ====== ===== ==== ================================================ ====================
@@ -157,11 +158,11 @@ Level              Limit  VDD        VSS        Run
 ================== ====== ========== ========== ======================================
 lane               1%     0.71%      0.64%      clean run, ``58767c8``
 context partition  1%     0.31%      0.34%      clean run, ``58767c8``
-top                2%     1.68%      1.64%      clean run, ``58767c8``
-sum                3%     2.39%      2.28%      clean run, ``58767c8``
-class-run lane     1%     0.71%      0.64%      clean run, ``58767c8``
-class-run top      2%     1.76%      1.71%      clean run, ``58767c8``
-class-run sum      3%     2.47%      2.36%      clean run, ``58767c8``
+top                2%     1.68%      1.63%      clean run, ``7c79c5a``
+sum                3%     2.39%      2.28%      clean run, ``7c79c5a``
+class-run lane     1%     0.71%      0.64%      clean run, ``7c79c5a``
+class-run top      2%     1.67%      1.63%      clean run, ``7c79c5a``
+class-run sum      3%     2.38%      2.27%      clean run, ``7c79c5a``
 ================== ====== ========== ========== ======================================
 
 The top's worst points lie over lane 1 (VDD, 11.8 mV) and lane 0 (VSS,
@@ -178,7 +179,7 @@ channels and on M7, M8 and M9 over the whole die. The slice therefore uses
 every layer from M1 to M9 over the whole die.
 
 The specification's top layer is M6 for the partitions and M7 for the top,
-and no net of the clean run at ``58767c8`` lies above it. M8 and M9 hold only the
+and no net of the clean run at ``7c79c5a`` lies above it. M8 and M9 hold only the
 grid, whose straps cover 64% of each layer. No chip route has been tried
 across the die, and the layers above M9 are left to the chip. Inside the
 slice, rows keep 1.08 um from every partition edge. The project sets no halo
@@ -217,19 +218,25 @@ because every port budget of Section 5.4 counts from that arrival.
 ================================================== ======== ========== ============ ===============================
 Figure                                             Corner   ``clk``    ``reg_clk``  Run
 ================================================== ======== ========== ============ ===============================
-mean arrival at the top's registers                SS       567.0 ps   156.2 ps     clean run, ``58767c8``
-mean arrival at the top's registers                TT       433.6 ps   115.1 ps     clean run, ``58767c8``
-mean arrival at the top's registers                FF       357.2 ps   92.2 ps      clean run, ``58767c8``
-clock skew, sign-off's figure                      SS       31.7 ps                 clean run, ``58767c8``
-worst port register from the mean (limit)          SS       18.5 ps    3.2 ps       clean run, ``58767c8``
+mean arrival at the top's registers                SS       566.6 ps   160.7 ps     clean run, ``7c79c5a``
+mean arrival at the top's registers                TT       441.6 ps   122.2 ps     clean run, ``7c79c5a``
+mean arrival at the top's registers                FF       373.4 ps   101.5 ps     clean run, ``7c79c5a``
+clock skew, sign-off's figure                      SS       48.0 ps                 clean run, ``7c79c5a``
+worst port register from the mean (limit)          SS       20.8 ps    7.5 ps       clean run, ``7c79c5a``
                                                             (44.4 ps)  (250 ps)
-worst clock slew of both trees (limit 60 ps)       TT       24.6 ps                 clean run, ``58767c8``
-spread over the top's registers, flow's report     SS       32.4 ps    5.3 ps       layout R8 after the ECO
+worst clock slew of both trees (limit 60 ps)       TT       22.0 ps                 clean run, ``7c79c5a``
+spread over the top's registers, flow's report     SS       49.0 ps    21.8 ps      layout R9 after the ECO
+class-run top, mean arrival at its registers       SS       486.2 ps   127.4 ps     clean run, ``7c79c5a``
+class-run top, mean arrival at its registers       TT       380.2 ps   98.4 ps      clean run, ``7c79c5a``
+class-run top, mean arrival at its registers       FF       323.1 ps   82.9 ps      clean run, ``7c79c5a``
+class-run top, worst port register from the mean   SS       13.3 ps    8.6 ps       clean run, ``7c79c5a``
 ================================================== ======== ========== ============ ===============================
 
 The ``clk`` tree reaches 3,751 registers of the top and the five partition
 clock pins, each balanced with the insertion delay of its partition's timing
-view. The ``reg_clk`` tree reaches the 86 registers of the register port.
+view. The two revisions' tops were built separately, and their insertion
+delays differ by 80 ps on ``clk`` at SS, so the chip must take each
+revision's figures. The ``reg_clk`` tree reaches the 86 registers of the register port.
 
 5.3 Clock relationship
 ----------------------
@@ -266,10 +273,12 @@ scan ports in ``shift``                          both        5.0 ns     50%    5
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output
 into 10 fF, and the chip must not drive or load the pins harder than that.
 ``rst_n`` and ``reg_rst_n`` are asynchronous and have no budget. The worst
-port paths of the clean run at ``58767c8`` are the payload input ``pl_data[47]`` at
-+13.8 ps of setup (SS) and the register port input ``rg_wdata[9]`` at
-+9.9 ps of hold (FF), so the budgets leave the slice little margin of its
-own.
+paths of the clean run at ``7c79c5a`` end at +21.9 ps of setup (SS), an
+ingress queue register into a clock gate's enable, and +10.1 ps of hold
+(FF), a scan input of the register block. Flat timing of the whole slice
+with the port budgets gave +20.5 ps of setup and +6.5 ps of hold in the
+base revision, and +4.5 ps and +6.7 ps in the class-run revision, so the
+budgets leave the slice little margin of its own.
 
 
 6. Resets
@@ -351,7 +360,7 @@ cycles that an access takes is neither specified nor measured.
 =======
 
 Every flop is a scan flop, and the slice has 25 chains stitched by location.
-The chains of the clean run at ``58767c8`` are listed below, as the shift check
+The chains of the clean run at ``7c79c5a`` are listed below, as the shift check
 traced them through the final netlists.
 
 ============= ======================== ============= ================================= =================
@@ -378,9 +387,9 @@ In mode ``shift`` the tester drives the following.
 * ``scan_in[24:0]``, with ``scan_out[24:0]`` observed. The longest chain
   needs 1,507 shift cycles, 15.07 us at 10 ns.
 
-In the clean run at ``58767c8`` shift timing passed with setup at +4,583 ps (SS)
-and hold at +9.9 ps (FF), and every chain shifted intact in simulation of
-the final netlists. A capture mode (``scan_en`` = 0 with ``test_mode`` = 1)
+In the clean run at ``7c79c5a`` shift timing passed with setup at +4,594 ps
+(SS) and hold at +10.1 ps (FF), and every chain shifted intact in
+simulation of the final netlists of both revisions. A capture mode (``scan_en`` = 0 with ``test_mode`` = 1)
 is not defined or timed, and no test patterns have been generated.
 
 
@@ -393,32 +402,36 @@ without cell delays. Idle is the window after it (14,802.2 to 16,578.2 ns),
 with clocks running and no traffic, on the final netlists. The SRAM share at
 full load adds the specification's estimate of 2.0 mW for each two-port
 macro and 3.5 mW for each bank to what the SRAM views give. All figures
-below come from the clean run, ``58767c8``.
+below come from the clean run, ``7c79c5a``. Leakage was not read in that
+run, and its column gives release 1.0's figures for the unchanged base lane
+and context partition only.
 
 ============== ====== ========== ========== =========== =========== ===========
 Level          Copies Full load  SRAMs      Cells, full Cells, idle Leakage, TT
 ============== ====== ========== ========== =========== =========== ===========
 lane           4      33.35 mW   24.42 mW   8.93 mW     0.322 mW    0.425 mW
 context        1      36.18 mW   34.63 mW   1.56 mW     0.577 mW    1.077 mW
-top, own cells 1      11.79 mW   none       11.79 mW    1.048 mW    0.089 mW
-slice                 181.36 mW  132.30 mW  49.06 mW    2.911 mW    2.866 mW
-class-run lane 4      34.92 mW   24.52 mW   10.40 mW    0.348 mW    0.448 mW
+top, own cells 1      11.82 mW   none       11.82 mW    0.994 mW    not read
+slice                 181.39 mW  132.31 mW  49.08 mW    2.857 mW    not read
+class-run lane 4      33.19 mW   24.53 mW   8.66 mW     0.259 mW    not read
 class-run ctx  1      36.54 mW   34.96 mW   1.58 mW     0.577 mW    1.077 mW
-class-run top  1      11.36 mW   none       11.36 mW    1.000 mW    0.094 mW
-class-run sl.         187.57 mW  133.03 mW  54.54 mW    2.970 mW    2.963 mW
+class-run top  1      11.18 mW   none       11.18 mW    0.851 mW    not read
+class-run sl.         180.46 mW  133.07 mW  47.39 mW    2.464 mW    not read
 ============== ====== ========== ========== =========== =========== ===========
 
 The slice draws about 259 mA at 0.7 V at full load. Idle standard-cell power
-is 5.9% of full load, against the specification's limit of 15%. In the idle
+is 5.8% of full load, against the specification's limit of 15%. In the idle
 window the SRAM views give a further 0.389 mW for each lane and 1.036 mW for
-the context partition. Leakage was computed at TT only, and the SRAM views
-give 2.578 mW of the slice's 2.866 mW. Leakage at FF was not computed.
+the context partition. In release 1.0 leakage was computed at TT only, and
+the SRAM views gave 2.578 mW of the slice's 2.866 mW. Leakage at FF was not
+computed.
 
 The class-run rows come from the revision's workload run, whose sustained
 window is 7,936.2 to 17,023.1 ns and idle window 18,842.6 to 20,618.6 ns.
 The context partition is the same layout, and its figure differs only by
-the revision's traffic. The class-run slice draws about 268 mA at full load,
-and its idle standard-cell power is 5.4% of full load.
+the revision's traffic. The class-run slice draws about 258 mA at full load,
+and its idle standard-cell power is 5.2% of full load. Its lanes have 439
+clock gates each, against 1,239 in release 1.0, and draw 1.7 mW less.
 
 
 10. Views
@@ -474,16 +487,16 @@ clock pins' minimum period and pulse width, at ``rst_n`` and
 the base revision by up to 9.5 ps on the input of each lane's chain 3
 (``scan_in`` 3, 7, 11 and 15). ``scan_en`` and ``test_mode`` have no
 arcs in either mode, because each mode holds them by case analysis, so the
-chip must keep them steady while a mode is timed. The shift views were
-checked on layouts built without sign-off and with the flow's extraction
-in place of sign-off's (run record "Hand-off views in mode shift", Section
-2). A full ``make handoff`` after a full sign-off has not yet run with
-them.
+chip must keep them steady while a mode is timed. The views of both
+modes were written by ``make handoff`` after the clean run at ``7c79c5a``,
+from sign-off's extraction.
 
-The sets written at ``49cdd84`` from the clean run's build folder held 33
-files each, with Liberty in mode ``func`` only, 660 MB for the base
-revision and 724 MB for the class-run revision. The shift views add about
-16 MB a set.
+The sets written at ``7c79c5a`` from the clean run's build folder hold 42
+files each, with Liberty in modes ``func`` and ``shift``, 671 MB for the
+base revision and 734 MB for the class-run revision, and took 127 s for
+both. Their manifests name the commit ``-dirty``, because that run's
+sign-off had rewritten ``runs/signoff.csv`` in the clone, which was its
+only local change.
 
 The SRAM macros have no layout in the GDS. Their cells are empty and stand
 only as their LEF pins and obstructions, so the chip must merge memory
@@ -502,7 +515,7 @@ die, pins, grid, feed points        as in Sections 1 to 3                       
 context partition                   layout C6                                   the same build, reused
 lane netlist, GDS, Liberty, SPEF    base lane, layout L6                        rebuilt from the patched RTL in the same
                                                                                 outline, pins and SRAM places
-top netlist, GDS, Liberty, SPEF     base top, layout R8                         synthesized again for the new register
+top netlist, GDS, Liberty, SPEF     base top, layout R9                         synthesized again for the new register
                                                                                 decode and ID, then placed and routed
 ID register (0x000)                 0x5053_0001                                 0x5053_0002
 FOLLOW_HI, states 32 to 35, CLASS   reserved                                    used
@@ -518,28 +531,21 @@ of states 32 to 35.
 11. Known limits
 ================
 
-The following limits apply to release 1.0.
+The following limits apply to release 1.1.
 
 * **The class-run revision misses its lane utilization target.** Its lane
-  places at 51.4% of the core against the about 47% that the specification
-  expects, because its RTL synthesizes to 19% more cell area than the base
-  lane where about 8% was planned. Every level of the revision passes
-  sign-off, and the revision is not signed off as a whole for this miss
-  alone (run record "Class-run revision runs", Section 1).
-* **The flow-table counters rest on the rtl check's random cycles.** In
-  release 1.0 the top's rtl check reads the ingress's flow-table counters
-  (``u_ingress.flow_packets``) under the netlist's index, since it found no
-  partner for seven of their bits under the RTL's flattened one. Two of
-  their valid bits never changed in its random cycles, and the equivalence
-  checker's proof of the synthesized top against the RTL ended undecided in
-  all three forms tried (run record "Whole sign-off runs of the frozen
-  RTL", Section 8). The testbench checks the flow counts on both netlists.
-  After the release the counters are declared so that the check and
-  synthesis name them alike. The resynthesized top is proved equal to the
-  release's synthesis, and the rtl checks of both tops prove every register
-  on layouts built from it (same record, Section 10). The views of release
-  1.0 do not change, and no view has been written from those layouts.
-* **Mutants survive at every level.** The clean run at ``58767c8`` left the
+  places at 49.7% of the core against the about 47% that the specification
+  expects (45.5% to 48.5%), after three attempts that took it from 51.4%.
+  Every level of the revision passes sign-off, and the revision is not
+  signed off as a whole for this miss alone (run record "Class-run
+  revision runs", Sections 6 to 8).
+* **The top's RTL proof rests on the rtl check.** Since release 1.1 the
+  ingress's flow-table counters are declared so that the rtl check and
+  synthesis name them alike, and the check proves every register of both
+  tops. The equivalence checker's own proof of the synthesized top against
+  the RTL still ends undecided (run record "Whole sign-off runs of the
+  frozen RTL", Section 10).
+* **Mutants survive at every level.** The clean run at ``7c79c5a`` left the
   survivors below. The run record "Whole sign-off runs of the frozen RTL",
   Sections 4 and 7, explains those of the base top, and none of them was
   found to change an output of the slice within the interface. The top's
@@ -553,6 +559,8 @@ The following limits apply to release 1.0.
   ========= ======= ===== ======== =================================================================
   base      lane    all   3        ``u_events.pack_valid`` held at 1 in the count of words used
   base      lane    all   15       the root clock gate's test enable held at 1
+  base      lane    all   19       bit 0 of a written token length inverted in the test
+                                   ``length >= 2`` alone, which bit 0 never changes (equivalent)
   base      lane    ctrl  96       the event queue's ``busy`` held at 0
   base      context all   1        bit 108 of lane 3's load data inverted
   base      context all   16       response data forced while its valid is low
@@ -566,8 +574,6 @@ The following limits apply to release 1.0.
   class-run lane    ctrl  98       as the base lane's 96
   class-run context all   16       as the base context partition's 16
   class-run top     all   25, 26   as the base top's 24 and 25
-  class-run top     all   32       lane 2's grammar state loaded in every cycle (caught after release
-                                   1.0 by the bench's ``classrun_held_beat`` run)
   class-run top     ctrl  93, 105  as the base top's 94 and 107
   class-run top     ctrl  106      lane 0's context copy chosen while the previous context is carried
   ========= ======= ===== ======== =================================================================
@@ -577,13 +583,16 @@ The following limits apply to release 1.0.
   ignore and the class-run lanes use for their run counters. The context
   partition's run with the class-run bench caught both.
 * **Seed 8 fails three testbench entries.** ``core_reset``, ``power_up`` and
-  ``registers`` fail on seed 8, and the cause was not found. Sign-off runs
-  them on their own seeds, where they pass.
-* **Hold margins are small.** After the 8 ps uncertainty the worst hold
+  ``registers`` fail on seed 8, and sign-off runs them on their own seeds,
+  where they pass. On seed 8 ``core_reset`` finds 2 events at the core
+  reset against 264 on seed 9, and its one error is the bench's rule that
+  every lane reports an event after the reset. No event disagrees with the
+  reference model, so the likely cause is that seed's random token table.
+* **Margins are small.** After the 8 ps uncertainty the worst hold
   slack is +9.1 ps in the lane (SS), +5.0 ps in the context partition (FF),
-  +9.9 ps in the top (FF) and +6.6 ps in flat timing (FF). The class-run
-  revision has +9.1 ps in the lane, +9.6 ps in the top and +6.4 ps in flat
-  timing. The context
+  +10.1 ps in the top (FF) and +6.5 ps in flat timing (FF). The class-run
+  revision has +8.4 ps in the lane, +10.2 ps in the top and +6.7 ps in
+  flat timing, and its flat setup margin is +4.5 ps (SS). The context
   partition's worst setup path, +6.1 ps, is a port path through five hold
   buffers.
 * **SRAM figures are estimates.** The SRAM timing views are typical only,
@@ -594,13 +603,9 @@ The following limits apply to release 1.0.
   partition), and markers in rules that stock blocks break too are not
   judged. The kit has no LVS deck, so metal and vias were traced to the
   cells' pins and no device was extracted, and it has no antenna rules.
-* **The shift views have not been through a full hand-off.** Release 1.0
-  delivered Liberty in mode ``func`` only. The hand-off now also writes
-  each level's views in mode ``shift``, but these were written only by the
-  hand-off's file targets, on layouts without sign-off and with the flow's
-  extraction in place of sign-off's
-  (run record "Hand-off views in mode shift", Section 3). No chip-level
-  timing run has read them.
+* **No chip-level run has read the shift views.** They were written from
+  sign-off's extraction after the clean run, and their scan port arcs were
+  checked on earlier layouts (run record "Hand-off views in mode shift").
 * **The timing views leave out the constraints' -to exceptions.** The
   hand-off checks the files that sign-off read, and the routed database
   behind them is not in sign-off's record.
