@@ -560,7 +560,8 @@ The following limits apply to release 1.1.
   base      lane    all   3        ``u_events.pack_valid`` held at 1 in the count of words used
   base      lane    all   15       the root clock gate's test enable held at 1
   base      lane    all   19       bit 0 of a written token length inverted in the test
-                                   ``length >= 2`` alone, which bit 0 never changes (equivalent)
+                                   ``length >= 2`` alone, which bit 0 never changes (equivalent;
+                                   proved so in CI at ``a134c4e``, not ended in the loaded run)
   base      lane    ctrl  96       the event queue's ``busy`` held at 0
   base      context all   1        bit 108 of lane 3's load data inverted
   base      context all   16       response data forced while its valid is low

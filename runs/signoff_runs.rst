@@ -613,8 +613,9 @@ and so are the context partition's (1, 16 and 29). The lane's draw caught
 survived. It inverts bit 0 of a written token length only in the test
 ``length >= 4'd2`` of ``align_length``, and that test does not depend on
 bit 0 for any 4-bit value, so the mutant cannot change the lane's
-function. The sign-off tool did not prove it equivalent in this run, and
-its verdict in release 1.0's run is not on record.
+function. In the CI run at ``a134c4e`` the sign-off tool proved mutant 19
+equivalent and drew another in its place; in this run, on a fully loaded
+machine, its proof did not end and the mutant was counted as a survivor.
 
 The run took 12,419 s: layouts 528 s, the four partition runs 4,482 s
 side by side, the two tops 6,225 s and both revisions' own checks 1,184 s.

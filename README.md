@@ -67,7 +67,7 @@ every sign-off configuration and own check in 3 h 27 min
 | Flat timing, port paths judged | setup and hold met | setup +20.5 ps (SS), hold +6.5 ps (FF) | setup +4.5 ps, hold +6.7 ps | `make flat-timing` |
 | Scan shift through every chain | every chain intact | PASS at every level | PASS at every level | `make scan-sim-LEVEL` |
 | Four-state reset check | no control output unknown | PASS | PASS | `make xcheck-final` |
-| CI | about 20 minutes | {CI} | | `bash .ci/run` |
+| CI | about 20 minutes | 10 passed, 0 failed in 18.0 minutes at `a134c4e`, beside the end of the release run, both revisions' steps included | | `bash .ci/run` |
 
 The lock check had nothing to compare in the clone, which lies outside
 the project's workspace; `signoff lock` in the workspace at the same
@@ -97,7 +97,8 @@ revision's build folder.
   top 24, 25, 31, 93, 94 and 107. Class-run: lane 3, 16 and 98, context 16,
   top 25, 26, 93, 105 and 106. The lane's 19 inverts bit 0 of a token
   length only in the test `length >= 2`, which bit 0 does not change, so it
-  is equivalent; release 1.0's run did not list it. The top's 24, 25 and 94
+  is equivalent. Sign-off proved it so in CI at `a134c4e`, while in the
+  loaded release run its proof did not end and it counted as a survivor. The top's 24, 25 and 94
   (class-run 25, 26 and 93) only hold a clock gate open and 31 only adds a
   save of a closed flow; bench probes caught them, but sign-off refuses a
   bench that binds inside the design (`runs/signoff_runs.rst` section 7). A
