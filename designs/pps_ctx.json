@@ -65,7 +65,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=flow_reuse,egress_edges",
-      "+test=lane_move",
+      "+test=lane_move,shared_burst",
       "+test=swap,flow_affinity",
       "+test=power_up,five_flows,long_packets,ctx_sweep",
       "+test=dense",

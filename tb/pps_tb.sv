@@ -3695,6 +3695,121 @@ module pps_tb;
     flow_table_limit();
   endtask
 
+  // Event bursts that reach the four lanes together (Specification, Section
+  // 12.1). Eight flows of 64-byte packets, sent in the order flow 0 to 7 at
+  // one beat a cycle with rs_ready held at 1, so each lane takes flows i and
+  // i + 4 and is offered 4 bytes a cycle. Packet k of flow i carries "XY" 32
+  // times, 32 reported tokens, when (k + 8 x [i >= 4]) mod 16 < 2, and digits
+  // only otherwise. Each flow then has one reported token per 16 bytes, each
+  // lane a burst of 64 events every 256 cycles, and the four lanes' bursts
+  // start in the same cycles, so the result port is busy in every cycle. The
+  // input must take 16.0 bytes a cycle from the first beat to the last
+  // (+rounds sets the packets a flow sends, in sixteens).
+  localparam int SHARED_TOKEN = 12;
+
+  function automatic void shared_burst_tables();
+    for (int t = 0; t < TOKEN_ENTRIES; t++) begin
+      for (int k = 0; k < TOKEN_MAX_BYTES; k++) begin
+        tables.token_byte[t][k] = 8'h00;
+      end
+      tables.token_length[t] = 4'd0;
+    end
+    tables.token_byte[SHARED_TOKEN][0] = "X";
+    tables.token_byte[SHARED_TOKEN][1] = "Y";
+    tables.token_length[SHARED_TOKEN]  = 4'd2;
+    for (int j = 0; j < STATES; j++) begin
+      tables.follow[j]       = 32'h0;
+      tables.state_token[j]  = j == 0 ? 5'(SHARED_TOKEN) : 5'd31;
+      tables.state_start[j]  = j == 0;
+      tables.state_report[j] = j == 0;
+    end
+  endfunction
+
+  task automatic test_shared_burst();
+    int            rounds = 30;
+    int            slots [8];
+    int            flow_lane [8];
+    int            lanes_used [int];
+    int            waited = 0;
+    int            lane;
+    bit            burst;
+    longint        first_beat;
+    longint        beats;
+    longint        cycles;
+    real           rate;
+    pps_ref_packet packet;
+    pps_ref_packet first_packet [8];
+
+    void'($value$plusargs("rounds=%d", rounds));
+    cycle_limit = 100000 + 1000 * rounds;
+    foreach (first_packet[flow]) begin
+      first_packet[flow] = null;
+    end
+    valid_gap_percent = 0;
+    rs_ready_percent  = 100;
+    shared_burst_tables();
+    write_tables();
+    set_control(1'b1, 1'b1);
+    while (pl_ready !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    for (int flow = 0; flow < 8; flow++) begin
+      slots[flow] = 8 * random.range(0, 255) + flow;
+    end
+
+    first_beat        = beats_total;
+    first_offer_cycle = -1;
+    for (int k = 0; k < 16 * rounds; k++) begin
+      for (int flow = 0; flow < 8; flow++) begin
+        burst  = ((k + (flow >= 4 ? 8 : 0)) % 16) < 2;
+        packet = make_packet(slots[flow], k == 0, 1'b0);
+        packet.payload.delete();
+        for (int b = 0; b < 64; b++) begin
+          packet.payload.push_back(burst ? (b % 2 == 0 ? 8'h58 : 8'h59) : 8'(8'h30 + random.range(0, 9)));
+        end
+        send(packet);
+        if (packet.events != (burst ? 32 : 0)) begin
+          fail($sformatf("bench: shared burst packet %0d of flow %0d gives %0d events", k, flow, packet.events));
+        end
+        if (burst && first_packet[flow] == null) begin
+          first_packet[flow] = packet;
+        end
+      end
+    end
+    wait_sent();
+
+    // Bytes over the cycles from the first beat offered to the last accepted
+    beats  = beats_total - first_beat;
+    cycles = last_accept_cycle - first_offer_cycle + 1;
+    rate   = 16.0 * real'(beats) / real'(cycles);
+    note($sformatf("%0d packets a flow, %0d beats in %0d cycles", 16 * rounds, beats, cycles));
+    figure("shared_burst_bytes_per_cycle", rate);
+    if (rate < 16.0) begin
+      miss($sformatf("event bursts reaching the four lanes together held the input to %0.3f bytes a cycle, below 16 (%0d beats in %0d cycles)",
+                     rate, beats, cycles));
+    end
+    drain("shared burst");
+
+    // Flows i and i + 4 share a lane, and the four lanes differ, by each
+    // flow's first packet with events
+    for (int flow = 0; flow < 8; flow++) begin
+      flow_lane[flow] = board.packet_lane.exists(first_packet[flow].id) ? board.packet_lane[first_packet[flow].id] : -1;
+    end
+    for (int flow = 0; flow < 4; flow++) begin
+      if (flow_lane[flow] != flow_lane[flow + 4]) begin
+        miss($sformatf("shared burst: flows %0d and %0d ran on %s and %s, not on one lane", flow, flow + 4,
+                       lane_text(flow_lane[flow]), lane_text(flow_lane[flow + 4])));
+      end
+      lanes_used[flow_lane[flow]] = 1;
+    end
+    if (lanes_used.num() != 4 || lanes_used.exists(-1)) begin
+      miss($sformatf("shared burst: flows 0 to 3 ran on lanes %0d %0d %0d %0d, not one a lane",
+                     flow_lane[0], flow_lane[1], flow_lane[2], flow_lane[3]));
+    end
+  endtask
+
   // Flows that wait for room in a lane's flow table. 48 flows of one-beat
   // packets are sent with results held back. A flow's first packet has
   // three reported tokens, more events than the egress queue takes, so no
@@ -4691,6 +4806,7 @@ module pps_tb;
       "flow_affinity":      test_flow_affinity();
       "event_burst":        test_event_burst();
       "event_burst_flows":  test_event_burst_flows();
+      "shared_burst":       test_shared_burst();
       "answered_reset":     test_answered_reset();
       "disable_mid_packet": test_disable_mid_packet();
       "egress_edges":       test_egress_edges();
