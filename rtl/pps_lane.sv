@@ -330,7 +330,6 @@ module pps_lane #(
     .scan_event_valid(scan_event_valid),
     .scan_event_data (scan_event_data),
     .end_valid       (end_valid),
-    .end_slot        (end_slot),
     .event_room      (event_room),
     .busy            (events_busy),
     .event_valid     (event_valid),

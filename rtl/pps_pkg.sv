@@ -33,6 +33,9 @@ package pps_pkg;
   localparam int EV_TOKEN_LSB   = 44;
   localparam int EV_STATE_LSB   = 38;
   localparam int EV_OFFSET_LSB  = 24;
+  // At the lane's event port only: packet-end markers ahead of the item
+  localparam int EV_MARKS_LSB   = 20;
+  localparam int MARKS_BITS     = 4;
 
   localparam logic [1:0] EV_TOKEN      = 2'd0;
   localparam logic [1:0] EV_UNEXPECTED = 2'd1;

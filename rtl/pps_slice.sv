@@ -100,7 +100,7 @@ module pps_slice (
   logic         dispatch_flow_end;
   logic [3:0]   lane_ready;
   logic [3:0]   lane_done;
-  logic [3:0]   marker_passed;
+  logic [3:0][pps_pkg::MARKS_BITS-1:0] marks_passed;
   logic         beat_accepted;
   logic [3:0]   retired;
   logic [3:0]   lane_holds;
@@ -132,7 +132,7 @@ module pps_slice (
     .dispatch_flow_end (dispatch_flow_end),
     .lane_ready        (lane_ready),
     .lane_done         (lane_done),
-    .marker_passed     (marker_passed),
+    .marks_passed      (marks_passed),
     .beat_accepted     (beat_accepted),
     .retired           (retired),
     .lane_holds        (lane_holds),
@@ -471,7 +471,7 @@ module pps_slice (
     .rs_valid      (rs_valid),
     .rs_ready      (rs_ready),
     .rs_data       (rs_data),
-    .marker_passed (marker_passed),
+    .marks_passed  (marks_passed),
     .event_sent    (event_sent),
     .busy          (egress_busy),
     .active        (egress_active)

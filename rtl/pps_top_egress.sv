@@ -17,7 +17,7 @@ module pps_top_egress (
   input  logic            rs_ready,
   output logic [63:0]     rs_data,
 
-  output logic [3:0]      marker_passed,
+  output logic [3:0][pps_pkg::MARKS_BITS-1:0] marks_passed,
   output logic            event_sent,
   output logic            busy,
   output logic            active
@@ -35,12 +35,18 @@ module pps_top_egress (
   logic [3:0]  skid_pop;
   logic [3:0]  head_event;
   logic [3:0]  head_marker;
+  logic [3:0][MARKS_BITS-1:0] head_marks;
   logic [3:0]  grant;
 
+  // An item carries the packet-end markers that the lane sent ahead of it.
+  // They are counted in the item's first cycle at the head of its skid
+  // buffer, once every event ahead of them has left it, and the field is
+  // then cleared. An item of markers alone leaves at once.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       head_marker[n] = (skid_count[n] != 2'd0) & (skid_data[n][0][EV_TYPE_LSB +: 2] == EV_MARKER);
       head_event[n]  = (skid_count[n] != 2'd0) & !head_marker[n];
+      head_marks[n]  = (skid_count[n] != 2'd0) ? skid_data[n][0][EV_MARKS_LSB +: MARKS_BITS] : '0;
     end
   end
 
@@ -74,6 +80,8 @@ module pps_top_egress (
           data[i] <= event_data[n];
         end else if (skid_pop[n] && i == 0) begin
           data[0] <= data[1];
+        end else if (count != 2'd0 && i == 0) begin
+          data[0][EV_MARKS_LSB +: MARKS_BITS] <= '0;
         end
       end
     end
@@ -124,6 +132,7 @@ module pps_top_egress (
       if (grant[n]) begin
         merged = merged | skid_data[n][0];
         merged[EV_LANE_LSB +: 2] = 2'(n);
+        merged[EV_MARKS_LSB +: MARKS_BITS] = '0;
       end
     end
   end
@@ -179,11 +188,11 @@ module pps_top_egress (
   // ---------------------------------------------------------------- status
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      marker_passed <= 4'd0;
+      marks_passed  <= '0;
       event_sent    <= 1'b0;
       busy          <= 1'b0;
     end else begin
-      marker_passed <= head_marker;
+      marks_passed  <= head_marks;
       event_sent    <= out_pop;
       busy          <= (out_count != 2'd0) | (skid_count[0] != 2'd0) | (skid_count[1] != 2'd0)
                      | (skid_count[2] != 2'd0) | (skid_count[3] != 2'd0);
@@ -194,6 +203,6 @@ module pps_top_egress (
   // An event opens the root gate one cycle after its skid buffer took it.
   assign active = (skid_count[0] != 2'd0) | (skid_count[1] != 2'd0)
                 | (skid_count[2] != 2'd0) | (skid_count[3] != 2'd0) | (out_count != 2'd0)
-                | (|marker_passed) | event_sent | busy;
+                | (|marks_passed) | event_sent | busy;
 
 endmodule

@@ -29,7 +29,7 @@ module pps_top_ingress (
   output logic         dispatch_flow_end,
   input  logic [3:0]   lane_ready,
   input  logic [3:0]   lane_done,
-  input  logic [3:0]   marker_passed,
+  input  logic [3:0][pps_pkg::MARKS_BITS-1:0] marks_passed,
 
   output logic         beat_accepted,
   output logic [3:0]   retired,
@@ -367,8 +367,8 @@ module pps_top_ingress (
         if (done_seen[n] | retire[n]) begin
           done_pending[n] <= step(done_pending[n], done_seen[n], retire[n]);
         end
-        if (marker_passed[n] | retire[n]) begin
-          marker_pending[n] <= step(marker_pending[n], marker_passed[n], retire[n]);
+        if ((marks_passed[n] != '0) | retire[n]) begin
+          marker_pending[n] <= marker_pending[n] + 6'(marks_passed[n]) - 6'(retire[n]);
         end
       end
     end

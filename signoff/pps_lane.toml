@@ -49,12 +49,11 @@ what   = "constant_output"
 names  = [
              "event_data[0]", "event_data[1]", "event_data[2]", "event_data[3]", "event_data[4]",
              "event_data[5]", "event_data[6]", "event_data[7]", "event_data[8]", "event_data[9]",
-             "event_data[10]", "event_data[11]", "event_data[12]", "event_data[13]",
-             "event_data[14]", "event_data[15]", "event_data[16]", "event_data[17]",
-             "event_data[18]", "event_data[19]", "event_data[20]", "event_data[21]",
-             "event_data[22]", "event_data[23]", "event_data[60]", "event_data[61]"
+             "event_data[10]", "event_data[11]", "event_data[12]", "event_data[13]", "event_data[14]",
+             "event_data[15]", "event_data[16]", "event_data[17]", "event_data[18]", "event_data[19]",
+             "event_data[60]", "event_data[61]"
 ]
-reason = "reserved bits 23:0 of the event word are 0, and the top fills the lane field (61:60) at its egress"
+reason = "reserved bits 19:0 of the event word are 0 (bits 23:20 carry the packet-end markers ahead of an item at the lane port only), and the top fills the lane field (61:60) at its egress"
 
 [[allow]]
 what   = "unread_input"
