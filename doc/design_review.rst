@@ -22,7 +22,9 @@ RTL. Every ``classrun_`` run named below is in a bench entry of the
 revision's sign-off configurations, which run the bench on the patched RTL
 of the lane, the context partition and the top, and the revision's floorplan
 check and run table cover the other rows. All of them ran in the clean run
-of release 1.1 (Class-run revision runs, Section 8).
+of release 1.1 (Class-run revision runs, Section 8). Row R28 comes from a
+run of the throughput condition after release 1.1, and its run is in both
+revisions' bench lists.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ of release 1.1 (Class-run revision runs, Section 8).
        next packet P2 on the idle lane 1 reports first.
      - high
      - A packet retires only when its save is acknowledged and the egress has
-       removed a packet-end marker that the lane writes behind the packet's
+       counted the packet-end marker that the lane sends after the packet's
        last event.
      - ``+test=lane_move``
    * - R2
@@ -261,7 +263,8 @@ of release 1.1 (Class-run revision runs, Section 8).
      - The revision's queue word keeps one beat offset for both events of a
        beat, a 1-bit length for the second event, which is 2 or 3 bytes
        long, and the boundary event in place of the first beat's offset. It
-       fits in 61 bits. One word a beat is written as before, so the issue
+       fits in 60 bits, beside the 4-bit count of packet-end markers of row
+       R28. One word a beat is written as before, so the issue
        reserve, the event capacity and the burst rule stay as they are.
      - ``+test=classrun_dense_events``, ``+test=classrun_event_burst``
 
@@ -339,6 +342,23 @@ of release 1.1 (Class-run revision runs, Section 8).
        the top is synthesized again with its own equivalence check, layout
        and sign-off.
      - ``+test=classrun_registers``, sign-off of the revision's top
+
+   * - R28
+     - Eight flows of 64-byte packets, two to a lane, with 32 reported tokens
+       in packets k and k + 1 of every 16 of each flow, placed so that the
+       four lanes' bursts of 64 events start in the same cycles. Each flow
+       has one reported token per 16 bytes, within Section 12.1. Each
+       packet-end marker took an event port item of two cycles of its own,
+       the lanes reached the markers of their silent packets together while
+       their events waited behind them, and the result port idled. The input
+       took 15.35 bytes a cycle.
+     - high
+     - A lane keeps waiting markers in a counter and sends them as a count on
+       its next item (Interface, Section 2.3), and sends an item of markers
+       alone only when 15 wait and another packet ends or when it has nothing
+       else to send. The egress counts an item's markers at the head of its
+       skid buffer. The input takes 16.0 bytes a cycle.
+     - ``+test=shared_burst``
 
 
 2. Cases without a fault

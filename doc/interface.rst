@@ -174,8 +174,9 @@ descriptor FIFO of 32 entries never overflows.
 without ``in_flow_end`` it pulses when the packet's save has been
 acknowledged. For a packet with ``in_flow_end`` it pulses once the packet's
 last byte has been scanned. At the end of every packet the lane also sends a
-packet-end marker on its event port behind the packet's last event. The top
-retires a packet when it has seen both its ``done_valid`` and its marker.
+packet-end marker on its event port after the packet's last event (Section
+2.3). The top retires a packet when it has seen both its ``done_valid`` and
+its marker.
 
 2.3 Events
 ----------
@@ -186,9 +187,19 @@ are both 1. Both sides drive the port from registers, and the lane captures
 event was taken. The lane therefore shows each event for one cycle, and if
 it was not taken it lowers ``event_valid`` for one cycle and offers the same
 event again. Unlike a plain valid/ready port, ``event_valid`` can fall before
-its event is taken, and a lane sends at most one event every two cycles. The
+its event is taken, and a lane sends at most one item every two cycles. The
 top drives ``event_ready`` from a register and keeps a two-entry skid buffer
 for each lane.
+
+Packet-end markers ride on the items. Bits 23:20 of an item give the number
+of markers that come before it in the lane's stream, 0 to 15, and the
+markers come after every earlier item. An item of type 2 carries markers
+alone, 1 to 15 of them. The lane sends one only when 15 markers wait and
+another packet ends, or when it has nothing else on its way to the event
+port, so a marker takes no cycle of the event port while events follow it.
+The top counts an item's markers in the item's first cycle at the head of
+its skid buffer, and removes an item of type 2 there in that cycle. Neither
+takes a cycle of ``rs_data``, where bits 23:20 are 0.
 
 2.4 Context requests
 --------------------
@@ -364,12 +375,14 @@ Bits    Field     Contents
 48:44   token     token index
 43:38   state     lowest reported entered state (type 0), 63 (type 1), 0 (type 2)
 37:24   offset    byte offset in the packet of the token's last byte, 0 for the first byte
-23:6    (none)    0
+23:20   markers   0 on ``rs_data``; at a lane's event port, markers ahead of the item (Section 2.3)
+19:6    (none)    0
 5:0     length    0 in the base revision
 ======= ========= ==========================================================================
 
-Type 3 is never sent. A packet-end marker has type 2, the packet's slot and
-every other field 0. It passes only from a lane to the top.
+Type 3 is never sent. Type 2 passes only from a lane to the top: such an item
+carries packet-end markers alone in bits 23:20, its token, state, offset
+and length fields are 0, and its slot field has no meaning.
 
 The class-run revision fills the fields below differently. The other fields
 are as above.

@@ -241,9 +241,9 @@ Match      For each token and end position the compare bits under the token's le
 Select     At each end position the longest token that starts after the last accepted end is
            taken. Tokens of 2 to 8 bytes that never overlap allow at most two ends per beat.
 Grammar    Both selected tokens are applied in one cycle, behind the context-load mux.
-Events     Up to two events and a packet-end marker a cycle enter a small flop FIFO, which
-           writes the event SRAM (128 events) once a cycle. A two-entry skid buffer drives the
-           event port.
+Events     The events of a beat, up to two, are packed into one word with the count of the
+           packet-end markers before them and written to the event SRAM (128 words). An output
+           register drives the event port.
 ========== ======================================================================================
 
 The window, compare, match, select and grammar stages form the scan core. Its
@@ -290,8 +290,9 @@ starts from A1's copy, and a 36-byte B covers that wait when SCAN_LATENCY is
 at most 8. A lane keeps at most one load and three saves outstanding.
 
 ``done_valid`` pulses when a packet's save is acknowledged, or once its last
-byte is scanned for a packet with ``pl_flow_end``. The lane writes a
-packet-end marker behind the packet's last event at the end of every packet.
+byte is scanned for a packet with ``pl_flow_end``. At the end of every packet
+the lane sends a packet-end marker after the packet's last event, counted on
+its next item (Section 7.2).
 
 
 6. Context partition
@@ -360,13 +361,22 @@ registered once more in the channel nearest that lane.
 
 The egress keeps a two-entry skid buffer for each lane and merges the four
 event streams round robin into ``rs_data``, so the slice sends at most one
-event a cycle. A packet-end marker at the head of a skid buffer is removed in
-the cycle it arrives there and never takes a cycle of ``rs_data``. This
-matters because the throughput condition leaves no spare result cycles for
-markers (Section 12).
+event a cycle. A lane sends one item every two cycles, and its packet-end
+markers ride on its items as a count of the markers before each item
+(Hailstone-PPS Interface, Section 2.3). The lane keeps waiting markers in a
+counter and writes them with its next queue word of events. It writes a word
+of markers alone only when 15 wait and another packet ends, or when nothing
+else is on its way to the event port. A marker therefore takes no event port
+cycle while events follow it. The egress counts an item's markers in the
+item's first cycle at the head of its skid buffer, and removes an item of
+markers alone there in the same cycle, so a marker never takes a cycle of
+``rs_data``. Both matter because the throughput condition leaves no spare
+result cycles for markers, and because the four lanes can reach the markers
+of their silent packets in the same cycles while the result port waits for
+their events (Section 12).
 
 A packet retires when its lane has raised ``done_valid`` and the egress has
-removed the packet's marker. Retirement frees the packet's entry in the
+counted the packet's marker. Retirement frees the packet's entry in the
 in-flight FIFO, so a flow moves to another lane only after all its events have
 left the slice. A flow's events therefore keep their order on ``rs_data``.
 
@@ -642,7 +652,9 @@ the packet that it is receiving. Whole beats keep every input cycle at 16
 bytes. A 64-byte packet takes 16 scan cycles, more than the 9 that hide a
 context load. At 16 bytes a cycle, one event per 16 bytes is one event a
 cycle, which is what the egress sends, and a burst of 128 events fits a lane's
-event SRAM. The markers are removed without a result cycle (Section 7.2).
+event SRAM. The markers take no result cycle, and no event port cycle while
+events follow them, so the result port is never idle while a lane holds
+events behind markers (Section 7.2).
 
 A packet stays in flight until the egress has sent its last event. During an
 event burst the egress gives each lane one event in four cycles, so a lane's
@@ -898,9 +910,9 @@ writes 0 to the counter bits and ignores them on a load.
 
 The event of a class-run token has a length field and can have offset 16,383
 (Hailstone-PPS Interface, Section 5.1). A packet's first beat can make three
-events, one for its boundary token and two for tokens of its own, and a
-packet-end marker can follow them. The base revision's queue word has no room
-for the length fields. The lane keeps the 128x64 event register file and writes
+events, one for its boundary token and two for tokens of its own, and
+packet-end markers can come before them. The base revision's queue word has
+no room for the length fields. The lane keeps the 128x64 event register file and writes
 at most one queue word a beat, as in the base revision, in the format below.
 The two events of a beat share the beat's offset, and a boundary event occurs
 only in a packet's first beat, whose offset is 0. The second token of a beat
@@ -910,33 +922,34 @@ starts after the first one ends, so a class-run token in that place is 2 or
 ======= ============ =========================================================================
 Bits    Field        Contents
 ======= ============ =========================================================================
-63      marker       1 when a packet-end marker follows the word's events
-62      boundary     1 when the word holds a boundary event
-61      valid 1      event 1 is present
-60      valid 0      event 0 is present
-59:49   slot         slot of the packet
-48:37   beat         offset bits 13:2 of the beat's byte 0 when bit 62 is 0. When bit 62 is 1
-                     the beat offset is 0, and bits 48:43 hold the boundary event's state
-                     field and bits 42:37 its length.
-36:35   class        class c of the boundary event, 0 when bit 62 is 0
-34:33   position 0   byte of event 0 in the beat, 0 to 3
-32      position 1   byte of event 1, 0 for byte 2 and 1 for byte 3
-31:27   token 0      token index of event 0
-26:21   state 0      state field of event 0
-20:15   length 0     length of event 0, 0 for a literal token
-14:10   token 1      token index of event 1
-9:4     state 1      state field of event 1
-3       length 1     1 for a class-run token of 3 bytes, 0 for 2 bytes and for a literal token
-2:0     (none)       0
+63:60   markers      packet-end markers before the word's events, 0 to 15 (Section 7.2)
+59      boundary     1 when the word holds a boundary event
+58      valid 1      event 1 is present
+57      valid 0      event 0 is present
+56:46   slot         slot of the packet
+45:34   beat         offset bits 13:2 of the beat's byte 0 when bit 59 is 0. When bit 59 is 1
+                     the beat offset is 0, and bits 45:40 hold the boundary event's state
+                     field and bits 39:34 its length.
+33:32   class        class c of the boundary event, 0 when bit 59 is 0
+31:30   position 0   byte of event 0 in the beat, 0 to 3
+29      position 1   byte of event 1, 0 for byte 2 and 1 for byte 3
+28:24   token 0      token index of event 0
+23:18   state 0      state field of event 0
+17:12   length 0     length of event 0, 0 for a literal token
+11:7    token 1      token index of event 1
+6:1     state 1      state field of event 1
+0       length 1     1 for a class-run token of 3 bytes, 0 for 2 bytes and for a literal token
 ======= ============ =========================================================================
 
 A lone event of a beat is held as event 0. When a word is read, the lane
-sends its boundary event, event 0, event 1 and the marker in that order. It
+sends its boundary event, event 0 and event 1 in that order, and the first of
+them carries the word's markers. A word without events is sent as one item
+of markers alone. It
 rebuilds each event in the format of the Hailstone-PPS Interface, Section
 5.1. Both events take offset bits 13:2 from the beat field. Event 0 takes
 bits 1:0 from its position, and event 1 takes 2 plus its position bit. A
-class-run token in event 1 has length 2 plus bit 3. The boundary event takes
-token 28 + c, offset 16,383 and its length from bits 42:37. A state field of
+class-run token in event 1 has length 2 plus bit 0. The boundary event takes
+token 28 + c, offset 16,383 and its length from bits 39:34. A state field of
 63 marks an unexpected token, as in the base revision.
 
 13.7 Implementation
@@ -1015,8 +1028,9 @@ bytes a cycle, a 64-byte packet still takes 16 scan cycles, and the four
 lanes carry 16.0 bytes a cycle under the condition of Section 12.1. The event
 queue still takes at most one word a beat, and each word holds all events of
 its beat, so the issue reserve, the event capacity and the burst rule of
-Section 12.1 are those of the base revision. A word can hold four items
-instead of three, and the lane sends one item every two cycles as before.
+Section 12.1 are those of the base revision. A word can hold three events
+instead of two, with the markers before them, and the lane sends one item
+every two cycles as before.
 Reported class-run tokens, boundary tokens among them, count among the
 reported tokens of that condition. The sustained workload with class-run
 tokens enabled must carry at least 16.0 bytes a cycle.
@@ -1047,7 +1061,7 @@ Run                       Case
                           register rewritten while a flow has an open run above the new maximum.
 ``classrun_dense_events`` Two runs of different classes end in every beat in reported states, and
                           every packet's first beat has a boundary token, so first-beat words hold
-                          three events, and one-beat packets also a marker. Every event field is
+                          three events, which one-beat packets end with. Every event field is
                           checked.
 ``classrun_event_burst``  The event_burst run with its bursts made of the runs of
                           classrun_dense_events, at least 16.0 bytes a cycle.
