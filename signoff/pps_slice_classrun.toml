@@ -111,11 +111,10 @@ from   = [
           "u_lane*.event_data[6]", "u_lane*.event_data[7]", "u_lane*.event_data[8]", "u_lane*.event_data[9]",
           "u_lane*.event_data[10]", "u_lane*.event_data[11]", "u_lane*.event_data[12]", "u_lane*.event_data[13]",
           "u_lane*.event_data[14]", "u_lane*.event_data[15]", "u_lane*.event_data[16]", "u_lane*.event_data[17]",
-          "u_lane*.event_data[18]", "u_lane*.event_data[19]", "u_lane*.event_data[20]", "u_lane*.event_data[21]",
-          "u_lane*.event_data[22]", "u_lane*.event_data[23]"
+          "u_lane*.event_data[18]", "u_lane*.event_data[19]"
 ]
 to     = ["u_egress.g_skid*"]
-reason = "reserved event bits 6 to 23, tied constant in the lane (listed as constant outputs in its configuration), so the lane's timing view gives them no clock; bits 0 to 5 carry the run length in this revision and are named by no entry"
+reason = "reserved event bits 6 to 19, tied constant in the lane (listed as constant outputs in its configuration), so the lane's timing view gives them no clock; bits 0 to 5 (the run length in this revision) and 20 and up are named by no entry"
 
 [[crossing]]
 scheme = "synchroniser"
