@@ -241,8 +241,12 @@ revision's figures. The ``reg_clk`` tree reaches the 86 registers of the registe
 5.3 Clock relationship
 ----------------------
 
-``clk`` and ``reg_clk`` need no phase or frequency relation. The only
-signals that cross between them are the register port's request and
+``clk`` and ``reg_clk`` need no phase relation. The register port's
+handshake works at any ratio of their periods, but the register port reset
+keeps its outcome (Hailstone-PPS Interface, Section 7.5) only while the
+``reg_clk`` period is at least twice the ``clk`` period, 1,777.6 ps at the
+rated ``clk`` (Hailstone-PPS Specification, Section 4.2). The only signals
+that cross between them are the register port's request and
 acknowledge levels and the synchronized register port reset, each through
 a two-flop synchronizer, and the access and result words, which are held
 stable while their level crosses (Section 7). Every crossing wire is
@@ -310,6 +314,10 @@ has no effect. The chip must observe the following.
 * Both clocks run during reset, since every flop is reset synchronously
   and the register port reset reaches the core through a synchronizer on
   ``clk``.
+* The ``reg_clk`` period is at least twice the ``clk`` period, and
+  ``reg_rst_n`` is low for at least three rising edges of ``reg_clk``, so
+  that a register port reset keeps the outcome of the Hailstone-PPS
+  Interface, Section 7.5 (Hailstone-PPS Specification, Section 4.2).
 * ``scan_en`` and ``test_mode`` are held at 0.
 * At power-up both resets are asserted, and ``reg_rst_n`` is low for at
   least three rising edges of ``reg_clk`` before ``rst_n`` is released,

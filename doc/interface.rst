@@ -642,6 +642,12 @@ access carried out again, without a second effect. An access that starts in
 the first ``reg_clk`` cycle after ``reg_rst_n`` rises is carried out once the
 front end has released.
 
+This outcome needs a ``reg_clk`` period of at least twice the ``clk`` period,
+and ``reg_rst_n`` low for at least three rising edges of ``reg_clk``
+(Hailstone-PPS Specification, Section 4.2). With a faster ``reg_clk``, the
+core can carry out a cut access with the words that the host drives after
+it, or answer the next access with the cut one's result.
+
 At power-up both resets must be asserted, and ``reg_rst_n`` must be low for at
 least three rising edges of ``reg_clk`` before ``rst_n`` is released. The core
 starts no access while it sees the register-port reset, because the front

@@ -126,9 +126,13 @@ Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes. Setup is
 signed off at the SS corner (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 on cells and 10% derate on the SRAM views, which are typical only. The two
 clocks are asynchronous. The only signals that cross between them are the
-request and acknowledge levels of the register port, each through a two-flop
-synchronizer. Address and data are held stable while the request is high and
-are captured without a synchronizer.
+request and acknowledge levels of the register port and the register port's
+synchronized reset, each through a two-flop synchronizer, and the access and
+result words. The access words (write flag, address and data) are held
+stable while the request is high, and the result words (read data and error)
+while the acknowledge is high, and both are captured without a synchronizer.
+The register port reset needs a ``reg_clk`` period of at least twice the
+``clk`` period (Section 4.2).
 
 
 4. Resets
@@ -192,7 +196,40 @@ only the front end of the register port. From then until release ``rg_ack`` is
 0 and requests are not acted on. An access that has reached the core completes
 there or is dropped, without a second effect. The core and its traffic,
 CONTROL, the tables and the counters are not affected. The outcome for the
-host is given in the Hailstone-PPS Interface, Section 7.5.
+host is given in the Hailstone-PPS Interface, Section 7.5. It holds when the
+``reg_clk`` period is at least twice the ``clk`` period, which the following
+count gives.
+
+Let Tr and Tc be the ``reg_clk`` and ``clk`` periods. Every crossing wire is
+bounded by one ``clk`` period (Hailstone-PPS Integration, Section 5.3),
+so a level that changes after an edge of its own clock is at the output of
+the two-flop synchronizer that takes it at most Tc of wire and two periods of
+the receiving clock later. Let R1 be the ``reg_clk`` edge after which the
+front end's synchronized reset is low, and R2 the next edge, at which the
+front end's reset takes effect and its request level falls.
+
+* The core starts no access once it sees the reset, at most Tc + 2 Tc after
+  R1, but can start one at that edge on the request level that it still
+  sees. The front end's held access words follow the pins from R1 + 2 Tr on.
+  That access has its own words only if 3 Tc is less than 2 Tr, or Tr is
+  more than 1.5 Tc.
+* The core can finish an access and raise the acknowledge until it sees the
+  request low, at most 3 Tc after R2. The front end's synchronizer shows
+  that acknowledge at most Tc + 2 Tr later. With ``reg_rst_n`` low for the
+  shortest pulse, three rising edges of ``reg_clk``, the front end releases
+  at R2 + 3 Tr and raises its next request at R2 + 5 Tr at the earliest. Its
+  synchronizer must show the cut access's acknowledge by the edge before,
+  R2 + 4 Tr, so that the front end waits for that acknowledge to fall and
+  does not take it for the next access. That needs 4 Tc + 2 Tr at most
+  4 Tr, or Tr at least 2 Tc.
+
+The limit is therefore a ``reg_clk`` period of at least twice the ``clk``
+period, 1,777.6 ps at a ``clk`` period of 888.8 ps. The rated periods, 5.0 ns
+and 888.8 ps, are 5.6 apart. With a faster ``reg_clk`` the core can carry out
+a cut access with the words that the host drives after it, or answer the next
+access with the cut one's result. The handshake itself needs no relation
+between the clocks, since each side holds its words while their level
+crosses.
 
 The core also samples the register port's synchronized reset through a
 two-flop synchronizer on ``clk`` and starts no access while it sees it. The

@@ -86,22 +86,22 @@ reason = "asynchronous reset pins, each sampled by its own two-flop synchronizer
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.hold_write", "u_regport.hold_address", "u_regport.hold_wdata"]
-reason = "access held in the front end while its request level is high; the core takes it only on the synchronized request"
+reason = "access held in the front end while its request level is high; the core takes it only on the synchronized request, and across a register-port reset only while the reg_clk period is at least twice the clk period (Specification, Section 4.2)"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regport.request"]
-reason = "register-port request level"
+reason = "register-port request level; a register-port reset keeps its outcome only while the reg_clk period is at least twice the clk period (Specification, Section 4.2)"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.acknowledge"]
-reason = "register-port acknowledge level"
+reason = "register-port acknowledge level; a register-port reset keeps its outcome only while the reg_clk period is at least twice the clk period (Specification, Section 4.2)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.result_data", "u_regs.result_error"]
-reason = "result held in the core while its acknowledge level is high; the front end takes it only on the synchronized acknowledge"
+reason = "result held in the core while its acknowledge level is high; the front end takes it only on the synchronized acknowledge, and across a register-port reset only while the reg_clk period is at least twice the clk period (Specification, Section 4.2)"
 
 [[crossing]]
 scheme = "static"
@@ -118,7 +118,7 @@ reason = "reserved event bits 0 to 19, tied constant in the lane (listed as cons
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset.u_sync_reg.*"]
-reason = "register-port reset level, which holds off core accesses until the port's request is defined"
+reason = "register-port reset level, which holds off core accesses until the port's request is defined; it keeps the held access words out of the core only while the reg_clk period is at least twice the clk period (Specification, Section 4.2)"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
