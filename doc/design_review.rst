@@ -64,7 +64,7 @@ revisions' bench lists.
    * - R4
      - Four flows of 4,096-byte packets fill a lane's 2,048-byte buffer in
        171 cycles, after which the input waits on the lane's 4 bytes a cycle
-       and the slice gives 8 bytes a cycle.
+       and the slice gives about 7.3 bytes a cycle.
      - high
      - The throughput condition is bounded at 2,048-byte packets, and the
        rates for longer packets are stated.

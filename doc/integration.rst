@@ -314,6 +314,9 @@ has no effect. The chip must observe the following.
 * Both clocks run during reset, since every flop is reset synchronously
   and the register port reset reaches the core through a synchronizer on
   ``clk``.
+* ``reg_clk`` may stop while ``rg_req`` and ``rg_ack`` are both 0 and no
+  register port reset is under way, since the front end keeps nothing
+  between accesses.
 * The ``reg_clk`` period is at least twice the ``clk`` period, and
   ``reg_rst_n`` is low for at least three rising edges of ``reg_clk``, so
   that a register port reset keeps the outcome of the Hailstone-PPS

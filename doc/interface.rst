@@ -320,6 +320,12 @@ STATUS bit 4+N        lane N holds a packet that has not retired
 STATUS bits 15:8      packets accepted and not yet retired, 0 to 192 (48 a lane)
 ===================== ========================================================================
 
+A packet counts in STATUS bits 15:8 and 7:4 from the dispatch of its first
+beat to a lane until it retires. A packet still in the ingress shows only in
+busy. A packet retires once all its events have left its lane's skid buffer
+in the egress (Hailstone-PPS Specification, Section 7.2), so a retired packet
+can still have up to two events to send while busy is 1.
+
 The class-run registers have the following fields, with r = 0 or 1.
 
 ===================== ========================================================================
@@ -467,8 +473,10 @@ If next is not zero, S takes the value of next and the token is expected. It
 makes a type 0 event if some j has next[j] and report[j] set, with the state
 field holding the lowest such j. If next is zero, S is unchanged and the token
 is unexpected. It makes a type 1 event with state field 63 if the lane's copy
-of CONTROL.unexpected_en is 1. Tokens accepted in one beat are applied in
-stream order in the same cycle.
+of CONTROL.unexpected_en is 1. A change of unexpected_en applies in each lane
+from one token on; tokens of packets in flight at the write may see either
+value. Tokens accepted in one beat are applied in stream order in the same
+cycle.
 
 In the class-run revision i and j run over 0 to 35. FOLLOW[i] gives
 follow[i][j] for j = 0 to 31 and FOLLOW_HI[i] for j = 32 to 35, and STATE[j]

@@ -382,7 +382,8 @@ A packet's slot is looked up in the four tables, which also show the packet
 dispatched in the cycle before. A packet whose slot is found goes to that
 lane. Any other packet starts a flow on a lane. It goes to the lane with the
 fewest flows in flight, and among those to the one whose last packet started
-longest ago. The four lanes are ranked by that order. After reset lane 3
+longest ago. A packet starts on a lane when its first beat is dispatched to
+it. The four lanes are ranked by that order. After reset lane 3
 counts as the one that started a packet longest ago and lane 0 as the
 latest, so the first four flows go to lanes 3, 2, 1 and 0.
 
@@ -413,9 +414,13 @@ of their silent packets in the same cycles while the result port waits for
 their events (Section 12).
 
 A packet retires when its lane has raised ``done_valid`` and the egress has
-counted the packet's marker. Retirement frees the packet's entry in the
-in-flight FIFO, so a flow moves to another lane only after all its events have
-left the slice. A flow's events therefore keep their order on ``rs_data``.
+counted the packet's marker, which it does once every event of the packet
+has left the lane's skid buffer for the two-entry result queue. Up to two of
+the packet's events can then still wait in that queue at ``rs_data``.
+Retirement frees the packet's entry in the in-flight FIFO, so a flow moves to
+another lane only after all its events have entered the result queue, ahead
+of any event of the flow's later packets. A flow's events therefore keep
+their order on ``rs_data``.
 
 7.3 Register port
 -----------------
@@ -693,7 +698,8 @@ event SRAM. The markers take no result cycle, and no event port cycle while
 events follow them, so the result port is never idle while a lane holds
 events behind markers (Section 7.2).
 
-A packet stays in flight until the egress has sent its last event. During an
+A packet stays in flight until its last event has left its lane's skid
+buffer in the egress (Section 7.2). During an
 event burst the egress gives each lane one event in four cycles, so a lane's
 128 events leave in 512 cycles, in which the lane receives 32 packets of 64
 bytes. A packet is done, and leaves the lane's descriptor FIFO, once its
@@ -713,8 +719,8 @@ Outside the condition the slice gives the rates below.
 Traffic                          Bytes a cycle     Cause
 ================================ ================= ==========================================
 5 equal busy flows               10                two flows share a lane and cannot move
-4,096-byte packets               8                 the lane buffer fills and the input stalls
-9,000-byte packets               about 5           the lane buffer fills and the input stalls
+4,096-byte packets               7.3               the lane buffer fills and the input stalls
+9,000-byte packets               5.0               the lane buffer fills and the input stalls
 ================================ ================= ==========================================
 
 With five equal flows, four take the four lanes and the fifth joins one of
@@ -722,10 +728,13 @@ them. Both flows on that lane always have a packet in flight, so neither
 moves, and the lane carries 2/5 of the traffic at 4 bytes a cycle. The slice
 then settles at 4 / (2/5) = 10 bytes a cycle.
 
-A packet of P bytes larger than the buffer can only enter as fast as the lane
-scans the part that does not fit. It takes at least (P - 2,048) / 4 cycles, so
-the rate is at most 4P / (P - 2,048) bytes a cycle. This gives 8 for
-4,096-byte packets and 5.2 for 9,000-byte packets.
+A lane lowers ``in_ready`` when fewer than 12 of its 128 buffer words are
+free (Hailstone-PPS Interface, Section 2.1), so it holds at most
+2,048 - 12 x 16 = 1,856 bytes of a packet ahead of its scan. A packet of P
+bytes larger than that can only enter as fast as the lane scans the part that
+does not fit. It takes at least (P - 1,856) / 4 cycles, so the rate is at most
+4P / (P - 1,856) bytes a cycle. This gives 7.3 for 4,096-byte packets and 5.0
+for 9,000-byte packets.
 
 
 13. Class-run revision
