@@ -94,4 +94,34 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   utl::info FLW 943 "Buffer added at output [$bterm getName]."
 }
+
+# ---------------------------------------------------------------- scan input buffers
+# The scan stitch also joins each scan_in port straight to the first
+# register of its chain, after the other inputs got their port buffers.
+# Each scan_in gets a buffer beside its pin that the port drives alone, so
+# that no port meets logic whatever hold repair later puts there.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name   [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set inner  [odb::dbNet_create $block "${name}_inner"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_cell "${name}_port_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 944 "Buffer added at input [$bterm getName]."
+}
 detailed_placement
