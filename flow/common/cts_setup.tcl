@@ -98,11 +98,16 @@ foreach bterm [$block getBTerms] {
 # ---------------------------------------------------------------- scan input buffers
 # The scan stitch also joins each scan_in port straight to the first
 # register of its chain, after the other inputs got their port buffers.
-# Each scan_in gets a buffer beside its pin that the port drives alone, so
-# that no port meets logic whatever hold repair later puts there.
+# Where SCAN_IN_PORT_BUFFERS is 1, each scan_in gets a buffer beside its
+# pin that the port drives alone, so that no port meets logic whatever hold
+# repair later puts there. The context partition leaves it unset: its
+# layout is that of the earlier release, whose scan inputs all meet hold
+# or repair buffers.
+set scan_in_buffers [expr {[info exists ::env(SCAN_IN_PORT_BUFFERS)] && $::env(SCAN_IN_PORT_BUFFERS)}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match scan_in* [$bterm getName]]} {
+  if {!$scan_in_buffers || [$bterm getIoType] ne "INPUT" || $net eq "NULL"
+      || ![string match scan_in* [$bterm getName]]} {
     continue
   }
   set iterms [$net getITerms]

@@ -76,6 +76,8 @@ export SRAM_CLOCK_BUFFER                 = BUFx16f_ASAP7_75t_R
 export SRAM_TAP_DELAY                    = 20
 export SRAM_TAP_WIRE_DELAY               = 0.1
 export PORT_BUFFER_CELL                  = BUFx2_ASAP7_75t_L
+# The scan stitch joins scan_in straight to a flop: buffer each port before the tree.
+export SCAN_IN_PORT_BUFFERS              = 1
 
 # Repair waits for the hook, which first reads the constraints again with
 # the tree built, so that the port budgets follow it. Setup is repaired with
