@@ -48,8 +48,15 @@ CLASSRUN_BUILD := $(BUILD)/classrun
 # most six go by default. That leaves 439 gates of 1,239. Wider gates save
 # less, because the tree then buffers behind them.
 CLASSRUN_GATE_BITS ?= 24
+# Its gated tree is deeper, and its output port registers saw their clock
+# 53 ps after its input ones at SS, over sign-off's 44.4 ps bound. The flow
+# delays the free clock's tree until the two means lie within 15 ps
+# (flow/common/free_tree_balance.tcl).
+CLASSRUN_CTS_VARS ?= FREE_TREE_BALANCE=15 FREE_TREE_CORNER=slow FREE_TREE_BUFFERS=4 \
+                     FREE_TREE_DELAY_CELL=BUFx4f_ASAP7_75t_R
 CLASSRUN_MAKE   = $(MAKE) --no-print-directory BUILD=$(CLASSRUN_BUILD) RTL_DIR=$(CLASSRUN_DIR)/rtl \
                   SYNTH_GATE_BITS_pps_lane=$(CLASSRUN_GATE_BITS) \
+                  CTS_VARS_pps_lane='$(CLASSRUN_CTS_VARS)' ORFS_VARS_pps_lane='$(CLASSRUN_CTS_VARS)' \
                   ORFS_VARS_pps_slice='VIEW_DIR=$(CLASSRUN_BUILD)/views "ADDITIONAL_GDS=$(CLASSRUN_BUILD)/pps_lane/final.gds $(CLASSRUN_BUILD)/pps_ctx/final.gds"'
 
 .PHONY: classrun-layouts classrun-lane classrun-views classrun-top classrun-ctx-link

@@ -5,7 +5,7 @@
 include $(ROOT)/tools/layout.mk
 
 CTS_SCRIPTS   = $(addprefix $(ROOT)/flow/common/,cts_setup.tcl cts_repair.tcl clock_report.tcl \
-                  sram_clock_taps.tcl) $(ROOT)/tools/layout.mk
+                  sram_clock_taps.tcl free_tree_balance.tcl) $(ROOT)/tools/layout.mk
 GRT_SCRIPTS   = $(addprefix $(ROOT)/flow/common/,grt_setup.tcl)
 ECO_SCRIPTS   = $(addprefix $(ROOT)/flow/common/,eco.tcl clock_report.tcl)
 REPORT_SCRIPT = $(ROOT)/flow/common/report_stage.tcl
@@ -34,7 +34,7 @@ endef
 cts-%: $(BUILD)/%/cts.odb ;
 
 $(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$@,$< $(SDC_$*) $(ROOT)/flow/$*/config.mk $(CTS_SCRIPTS) $(ROOT)/tools/tools.mk)
+	$(call stamp,$@,$< $(SDC_$*) $(ROOT)/flow/$*/config.mk $(CTS_SCRIPTS) $(ROOT)/tools/tools.mk,$(CTS_VARS_$*))
 
 # Tree from the placed database, then the SRAM clock taps and repair at
 # both corners in the hook after it.

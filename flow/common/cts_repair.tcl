@@ -11,6 +11,11 @@ estimate_parasitics -placement
 source $::env(FLOW_COMMON)/sram_clock_taps.tcl
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- free tree
+if {[info exists ::env(FREE_TREE_BALANCE)] && $::env(FREE_TREE_BALANCE) ne ""} {
+  source $::env(FLOW_COMMON)/free_tree_balance.tcl
+}
+
 # ---------------------------------------------------------------- constraints
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now.
