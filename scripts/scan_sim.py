@@ -16,7 +16,9 @@ PARTITIONS = ("pps_lane", "pps_ctx")
 CHAINS = {"pps_lane": 4, "pps_ctx": 4, "pps_slice": 25}
 CLOCKS = ("clk", "reg_clk")
 SHIFT_PERIOD_NS = 10.0
-TRACE_DEPTH = 12
+# Buffers and inverters followed between two chain elements. The class-run
+# top's reg_clk chain has 13 repeaters between two register-port flops.
+TRACE_DEPTH = 32
 
 misses = 0
 
