@@ -52,11 +52,11 @@ top         ``pps_slice``  top                           9,000 own     none
 =========== ============== ============================= ============= ==============================================
 
 The slice was planned at 115,500 cells and 20 macros. With ``TOKENS`` at 16,
-the bottom of its range, synthesis gives 125,565 cells and the 20 macros, and
-the final layout holds 176,746 instances, taps included and fill left out.
+the bottom of its range, synthesis gives 124,978 cells and the 20 macros, and
+the final layout holds 174,347 instances, taps included and fill left out.
 The planned sizes are replaced by these measured figures, which
 ``scripts/cell_counts.py`` gives from the synthesis reports and the final DEF
-of each level (layouts L6, C6 and R9 of the clean run at ``7c79c5a``). The counts below include the macros
+of each level (layouts L7, C6 and R10 of the clean run at ``cdd90d4``). The counts below include the macros
 and, at the top, the five partition instances. Logic under synthesis names
 covers the synthesized cells as resized by repair, less the buffers that
 repair removed, plus cells that the flow names after an existing instance.
@@ -64,10 +64,10 @@ repair removed, plus cells that the flow names after an existing instance.
 ======= ====== ========= =========================== ====== ========== ============ ============== =======
 Level   Copies Synthesis Logic under synthesis names Taps   Clock tree Hold buffers Repair buffers Placed
 ======= ====== ========= =========================== ====== ========== ============ ============== =======
-lane    4      23,957    24,079                      1,514  221        1,228        2,023          29,065
+lane    4      23,806    23,764                      1,514  232        1,285        2,190          28,985
 context 1      16,701    16,056                      3,476  464        4,263        4,244          28,503
-top     1      13,061    12,753                      7,134  334        3,255        8,507          31,983
-slice          125,590   125,125                     16,666 1,682      12,430       20,843         176,746
+top     1      13,053    12,839                      7,134  292        1,820        7,819          29,904
+slice          124,978   123,951                     16,666 1,684      11,223       20,823         174,347
 ======= ====== ========= =========================== ====== ========== ============ ============== =======
 
 Scan adds no cell: every flop is swapped for its scan twin in place, and the
@@ -75,7 +75,7 @@ chains are stitched through the flops' own scan inputs. It adds area instead,
 since a scan flop is larger. Taps are the well taps and the end caps of
 every row, and the top's rows, cut around the five partitions, have the most
 ends. The class-run revision was planned at about 8% more lane, and its
-lane synthesizes to 29,396 cells, 23% more, so that its slice places 201,026
+lane synthesizes to 29,313 cells, 23% more, so that its slice places 200,485
 instances (section 13). The
 sign-off limits allow each level twice its planned cells.
 
@@ -1056,7 +1056,9 @@ record "Runs for the second review's cases", Section 3). The revision's first
 synthesis and placement replace this bound, and the run table records them.
 The lane first synthesized to 30,087 cells and 5,553.8 um2 with its SRAMs
 and placed at 51.4% of the core (run CL1). Two changes then took it to
-29,396 cells, 5,356.6 um2 and 49.7% (run CL6), with the same function. The
+29,396 cells, 5,356.6 um2 and 49.7% (run CL6), with the same function, and
+with the packet-end marker count of release 1.2 it has 29,313 cells,
+5,352.2 um2 and 49.7% (run CL10). The
 select stage decodes each class's minimum and maximum once into the short
 run lengths that they admit, instead of comparing a short run's length with
 them at each of its 28 uses, and the lane's synthesis puts up to 24
