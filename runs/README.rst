@@ -421,6 +421,56 @@ short record in this folder.
      - 0
      - 5,483, 4,071, 3,224 um2
      - ``classrun_runs.rst``
+   * - C7
+     - context
+     - ECO, scan_in port buffers
+     - +0.2 ps (sign-off)
+     - 0
+     - +7.0 ps
+     - not read
+     - not read
+     - not read
+     - ``signoff_runs.rst``
+   * - CL8
+     - class-run lane
+     - ECO, marker count
+     - +28.2 ps (sign-off)
+     - 0
+     - +8.7 ps
+     - not read
+     - not read
+     - not read
+     - ``classrun_runs.rst``
+   * - CL9
+     - class-run lane
+     - sign-off, clean run at cdd90d4 (FAIL, port skew)
+     - +14.5 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 5,444 um2
+     - ``classrun_runs.rst``
+   * - L7, C6, R10
+     - base, three levels
+     - sign-off, release 1.2 clean run (PASS)
+     - +53.2, +6.1, +35.0 ps
+     - 0
+     - +4.4, +5.0, +8.3 ps
+     - 0
+     - 0
+     - 4,631, 4,071, 3,203 um2
+     - ``signoff_runs.rst``
+   * - CL10, C6, CS3
+     - class-run, three levels
+     - sign-off, release 1.2 (PASS)
+     - +40.3, +6.1, +29.7 ps
+     - 0
+     - +8.3, +5.0, +9.9 ps
+     - 0
+     - 0
+     - 5,479, 4,071, 3,250 um2
+     - ``classrun_runs.rst``
 
 Further records: ``floorplan_check.rst`` (the floorplan and scan check on
 good and faulty layouts), ``ci_checks.rst`` (the placement gate) and

@@ -472,15 +472,15 @@ buffers behind the gates that drive more sinks, so part of the saving
 returns at clock tree synthesis. The bound was set by the area after the
 tree, as the table below shows, on the RTL of section 7.2.
 
-===== ===== ======== =========== ========== ========== ======== ============
-Run   Bound Gates    Synthesis   Placed     After tree Setup at grammar_loop
+===== ===== ======== =========== ========== ========== ========= ============
+Run   Bound Gates    Synthesis   Placed     After tree Setup at  grammar_loop
                      cell area   util.      util.      placement at placement
-===== ===== ======== =========== ========== ========== ======== ============
-CL1   6     1,239    5,553.8 um2 51.4%      52.7%      +43.9 ps +108.1 ps
-CL5   16    526      5,373.1 um2 50.2%      not run    +56.3 ps +112.2 ps
-CL6   24    439      5,356.6 um2 49.7%      51.3%      +47.7 ps +108.0 ps
-CL7   32    352      5,330.5 um2 49.5%      51.8%      +44.5 ps +106.2 ps
-===== ===== ======== =========== ========== ========== ======== ============
+===== ===== ======== =========== ========== ========== ========= ============
+CL1   6     1,239    5,553.8 um2 51.4%      52.7%      +43.9 ps  +108.1 ps
+CL5   16    526      5,373.1 um2 50.2%      not run    +56.3 ps  +112.2 ps
+CL6   24    439      5,356.6 um2 49.7%      51.3%      +47.7 ps  +108.0 ps
+CL7   32    352      5,330.5 um2 49.5%      51.8%      +44.5 ps  +106.2 ps
+===== ===== ======== =========== ========== ========== ========= ============
 
 Run CL1 is release 1.0's lane. Run CL4 took release 1.0's RTL with a
 bound of 16: the lane placed at 50.0% (5,397.6 um2 in synthesis) and
@@ -522,14 +522,14 @@ the top of the target's band of 45.5% to 48.5%. To reach 48.5% another
 copies of the lane and synthesized again, to see what each part costs,
 and none of these copies is a valid design.
 
-======================================================= ===================
-Part taken out (copy of the lane)                       Synthesis cell area
-======================================================= ===================
+======================================================== ===================
+Part taken out (copy of the lane)                        Synthesis cell area
+======================================================== ===================
 boundary round on the load path (36 x 36 AND-OR)         -90 um2
 boundary decision of a carried packet in the select loop -71 um2
 the same decision taken from a register                  -57 um2
 longest-run tournaments of the selection                 -38 um2
-======================================================= ===================
+======================================================== ===================
 
 The load path's boundary round is a full grammar round, and a lane can load
 a context at every packet's first beat, so its AND-OR cannot be shared
@@ -650,3 +650,144 @@ floorplan                  lane utilization 49.7% MISS, top PASS
 The flat setup margin of the class-run slice fell from +13.1 ps to +4.5 ps
 at the slow corner. It is met, and it is the smallest setup margin of the
 revision.
+
+
+9. Release 1.2
+==============
+
+9.1 Layout runs
+---------------
+
+The class-run lane takes the mend of the packet-end markers with the base
+lane (``signoff_runs.rst``, section 13): a 4-bit count of waiting markers
+beside the pack register and a queue word whose fields move down by three
+under it. ``shared_burst`` failed on the revision's RTL before the mend
+(15.354 bytes a cycle) and passes after it (16.000). Three layouts of the
+lane were made:
+
+* CL8, the mended RTL on the flow of release 1.1. Sign-off's electrical
+  group failed on one item: ``scan_in[0]`` met a flop's SI pin with no
+  buffer (``port_buffers``), because no hold buffer happened to land there.
+  Setup +28.2 ps and hold +8.7 ps.
+* CL9, with a buffer at every ``scan_in`` port before the tree. Slack and
+  electrical passed (setup +14.5 ps, hold +9.4 ps), and this lane went into
+  the clean run at ``cdd90d4``, where sign-off's ``clocks`` check failed:
+
+  .. code-block:: text
+
+     fail  port_skew/func/SS/clk 0.052553 ns (at most 0.04444), u_input.in_data_q[111]$_DFFE_PP_/CLK at 0.2745, mean 0.3271; 280 of 547 port registers over
+
+  The lane's input port registers sit on the free clock ahead of the root
+  gate, at 274.5 to 290.4 ps at SS, and its output port registers behind
+  the root gate and a gated tree whose clock gates take up to 24 registers,
+  at 325.6 to 334.9 ps. The base lane's spread in the same run is 25.3 ps.
+* CL10, with the free clock's tree delayed until its port registers' mean
+  arrival lies within 15 ps of the gated ones' (``free_tree_balance.tcl``,
+  set for this revision in ``mk/classrun.mk``). Two BUFx4f went in between
+  the clk port and the free tree (a gap of 56.0 ps, then 34.9 ps, then
+  13.7 ps at the slow corner with placement parasitics). The port skew at
+  sign-off is 12.9 ps at SS, 21.2 ps at TT and 25.3 ps at FF.
+
+9.2 Sign-off
+------------
+
+Run CL10 and the class-run top on it (CS3) were built in a fresh clone at
+``c785f22`` that held copies of the clean run's base context partition,
+base lane and base top folders (the context partition's final DEF and GDS
+are byte for byte those of the clean run, and the lane's and top's are read
+only by the frozen checks), and signed off there with ``make
+signoff-classrun-pps_lane`` and ``make signoff-classrun-pps_slice``. The
+first lane run found no base lane folder for its frozen check and was run
+again with it. The class-run context partition's sign-off is the clean
+run's: the same GDS and the same patched RTL.
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_lane-classrun: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx-classrun: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-classrun: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The context partition's verdict is the clean run's at ``cdd90d4``. The
+table below is printed by ``scripts/revision_table.py`` from a folder that
+links the clean run's base levels and class-run context partition and the
+class-run clone's lane and top.
+
+.. generated by scripts/revision_table.py
+
+========= ============= ======= ===== ============ ============== =========== =========== ===== === ==== ====== ====== ======
+Revision  Level         Verdict Cells Util. placed Util. sign-off Loop placed Loop routed WNS   TNS Hold IR VDD IR VSS Power
+========= ============= ======= ===== ============ ============== =========== =========== ===== === ==== ====== ====== ======
+base      ``pps_lane``  PASS    27468 43.3 %       44.6 %         +139.2      +65.4       +53.2 0.0 +4.4 0.71 % 0.64 % 33.42
+base      ``pps_ctx``   PASS    25019 46.7 %       47.4 %                                 +6.1  0.0 +5.0 0.31 % 0.34 % 36.18
+base      ``pps_slice`` PASS    22765 84.9 %       85.5 %                                 +35.0 0.0 +8.3 1.68 % 1.64 % 181.17
+class-run ``pps_lane``  PASS    33913 49.7 %       51.5 %         +116.4      +41.1       +40.3 0.0 +8.3 0.71 % 0.64 % 33.00
+class-run ``pps_ctx``   PASS    25019 46.7 %       47.4 %                                 +6.1  0.0 +5.0 0.31 % 0.34 % 36.54
+class-run ``pps_slice`` PASS    23123 84.9 %       85.5 %                                 +29.7 0.0 +9.9 1.66 % 1.62 % 179.89
+========= ============= ======= ===== ============ ============== =========== =========== ===== === ==== ====== ====== ======
+
+Cells are sign-off's placed cells. WNS and hold are sign-off's worst slack over both modes and all
+corners (ps); TNS is the flow's slow-corner total after its last repair (ps). Loop is the grammar_loop
+worst slack at the slow corner (ps), at placement and after the ECO. Power is sign-off's workload
+window at TT (mW), one copy.
+
+=============================== ================ ================
+Class-run lane                  Release 1.1      Release 1.2
+=============================== ================ ================
+cells, synthesis                29,396           29,313
+cells, sign-off (placed)        34,075           33,913
+cell area, synthesis with SRAMs 5,356.6 um2      5,352.2 um2
+utilization, placed             49.7%            49.7%
+utilization, sign-off           51.5%            51.5%
+``grammar_loop``, placed        +108.0 ps        +116.4 ps
+``grammar_loop``, after the ECO +24.4 ps         +41.1 ps
+setup after the ECO (sign-off)  +35.5 ps         +40.3 ps
+hold after the ECO (sign-off)   +8.4 ps          +8.3 ps
+port registers from their mean  not recorded     12.9 ps (SS)
+power, workload window (TT)     33.19 mW         33.00 mW
+mutants, all and control        28/30, 19/20     28/30, 20/20
+=============================== ================ ================
+
+The lane's worst setup path after the ECO is a class length register into
+the select stage's run registers (+40.3 ps), and its worst hold path an
+input pin register into the buffer's descriptors at FF (+8.3 ps). Its
+survivors are 3 and 16, as the base lane's 3 and 15; two mutants hung the
+workload run and count as caught. The class-run top's worst setup path is
+``rs_ready`` into the result queue (+29.7 ps) and its worst hold path a
+register block scan path at FF (+9.9 ps). Its frozen check found 0 changes
+of pins, pin order and outline against the base top, and its rtl check
+proved 3846 of 3846 registers. Its survivors are 25 and 26 (all draw, as
+the base top's 24 and 25) and 94, 106 and 107 (control draw: the drain
+counter, the reset stretch, and lane 0's context copy chosen while the
+previous context is carried, which release 1.1 listed as 106). Coverage of
+lines and branches is 100% and 99.5% in the lane and 100% and 99.4% in the
+top. ``make handoff-classrun`` wrote the revision's set in the class-run
+clone in 19 s, 42 files and 738 MB; its manifest names
+``0470a5e...-dirty``, for the same reason as the base set's.
+
+The revision's own checks were run in the class-run clone at ``0470a5e``
+after the top's sign-off. They passed but one, the lane's utilization:
+
+.. code-block:: text
+
+   MISS  utilization 49.7% of the core (6150 of 12367 um2, 47.1% of the outline), target 47.0 +- 1.5
+   pass  aspect ratio 1.302:1 (130.464 x 100.170 um), target 1.27 to 1.33
+
+========================== ==================================================================
+Check                      Class-run result
+========================== ==================================================================
+scan shift, three levels   PASS at every level (the top's reg_clk chain through 86 flops)
+four-state                 PASS, no control output unknown after reset
+flat timing                setup +17.4 ps (SS), hold +6.8 ps (FF), both modes
+idle power                 2.680 mW idle against 46.775 mW at full load, 5.7%
+IR sum                     2.37% VDD, 2.26% VSS
+SLVT share                 lane 5.3%, top 17.0%, slice 7.0%
+clock-gated flops          lane 99.9%, top 97.9%, slice 99.7%
+floorplan                  lane utilization 49.7% MISS, top PASS
+========================== ==================================================================
+
+The scan shift check first reported the top's chain 24 as ending after 43
+flops: 13 repeaters lie on the chain between two register-port flops, one
+more than the buffers that the check followed between chain elements. The
+check now follows up to 32 (``0470a5e``), and the chain runs through 86
+flops to ``scan_out[24]``. The clean run's class-run own checks at
+``cdd90d4`` ran on the lane of run CL9 and are superseded by these.

@@ -635,3 +635,136 @@ which is the only local change. The file holds the figures of this run.
 The lock check had nothing to compare in the clone, which lies outside
 the project's workspace, and ``signoff lock`` in the workspace gave LOCK
 PASS at the same commit.
+
+
+13. Packet-end markers on items, release 1.2
+============================================
+
+13.1 The fault and the mend
+---------------------------
+
+A run of the throughput condition with event bursts in all four lanes at
+once (``shared_burst``: eight flows of 64-byte packets, two to a lane, one
+beat a cycle with ``rs_ready`` = 1, and packets k and k + 1 of every 16 of
+each flow filled with 32 reported tokens, so that each lane gets 64 events
+every 256 cycles and the four lanes' bursts start together) carried less
+than 16 bytes a cycle. Each packet-end marker took an event-port item of
+two cycles of its own, the four lanes reached their silent packets'
+markers in the same cycles, and the result port idled with events waiting
+behind them. The run was added to the bench first (``9a70dff``) and run in
+the simulator on the RTL before and after the mend (``c545373``), seed 1,
+480 packets a flow:
+
+.. code-block:: text
+
+   base, before       15360 beats in 16006 cycles, 15.354 bytes a cycle  (miss)
+   base, after        15360 beats in 15360 cycles, 16.000 bytes a cycle
+   class-run, before  15360 beats in 16006 cycles, 15.354 bytes a cycle  (miss)
+   class-run, after   15360 beats in 15360 cycles, 16.000 bytes a cycle
+
+The lane now keeps waiting markers in a 4-bit count beside its pack
+register and writes them with its next queue word of events; the word's
+first item carries them to the top in event bits 23:20. It writes a word of
+markers alone only when 15 wait and a 16th comes, or when nothing else is on
+its way to the event port. The egress counts an item's markers in its first
+cycle at the head of the skid buffer. Every bench entry of both revisions
+passed in the simulator on the mended RTL, with ``event_burst`` (review row
+R17) and the workload at 16.000 bytes a cycle, and sign-off's bench of the
+base slice (16 of 16 items, in its own simulator) gave
+``bench_shared_burst_bytes_per_cycle=16``. A probe outside the repository,
+a copy of the event module with two ``$display`` lines, showed both ways a
+word of markers alone is written on the bench: the sixteenth marker in the
+workload run (9 times), ``registers`` (4) and the last entry (16), and the
+idle path in every entry.
+
+13.2 Layout runs
+----------------
+
+``make layouts`` on the mended RTL (runs L7, C7, CL8, R10 and CS3, 6 min)
+and sign-off's slack and electrical groups on each level showed one fault:
+the class-run lane's ``scan_in[0]`` met a flop's SI pin with no buffer
+(``port_buffers``). The scan stitch joins the scan inputs after the port
+buffering, and only hold repair had put buffers there before. The lane's
+flow now buffers every ``scan_in`` port before the tree
+(``SCAN_IN_PORT_BUFFERS``). Given to the context partition as well (run
+C7), the buffers moved its placement and its setup slack fell from +6.1 ps
+to +0.2 ps; its scan inputs all meet hold or repair buffers, so it keeps the
+layout of run C6 and leaves the variable unset. Its final DEF and GDS in
+the clean run below are those of C6, byte for byte.
+
+Before the clean run, sign-off's slack and electrical groups
+(``--only slack,electrical``, each with its own output folder) passed at
+every level of this build: setup and hold +53.2 and +4.4 ps in the base
+lane, +6.1 and +5.0 ps in the context partition, +14.5 and +9.4 ps in the
+class-run lane and +30.5 and +10.0 ps and +19.1 and +7.8 ps in the two
+tops, and flat timing gave +30.4 and +6.4 ps (base) and +8.8 and +6.7 ps
+(class-run). The ``clocks`` group was not among them, and it is the one
+that the class-run lane then failed in the clean run.
+
+13.3 Clean run of the base revision
+-----------------------------------
+
+``make signoff SIGNOFF_JOBS=14`` was run in a fresh clone at commit
+``cdd90d4``, with an empty build folder and an empty home folder. It took
+6,564 s: layouts 370 s, the four partition runs 2,651 s side by side, the
+tops 2,944 s and the own checks after them. The base levels and the
+class-run context partition gave SIGNOFF PASS. The class-run lane failed
+sign-off's ``clocks`` check (``classrun_runs.rst``, section 9), so the
+class-run top's run was stopped after 32 minutes, and both class-run levels
+were built and signed off again at the mended flow in another clone.
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_lane-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS  rtl          6 of 6 items passed (top: 3846 of 3846 registers' next states proved equal to the RTL)
+
+================ =========== =========== ========== ============ =========== ===========
+Level            Setup (SS)  Hold        IR VDD     IR VSS       Power (TT)  Mutants
+================ =========== =========== ========== ============ =========== ===========
+``pps_lane``     +53.2 ps    +4.4 ps     0.71%      0.64%        33.42 mW    28/30, 20/20
+``pps_ctx``      +6.1 ps     +5.0 ps     0.31%      0.34%        36.18 mW    27/30, 20/20
+``pps_slice``    +35.0 ps    +8.3 ps     1.68%      1.64%        181.17 mW   27/30, 18/20
+================ =========== =========== ========== ============ =========== ===========
+
+The lane's worst setup path is a read stage path (``u_read.fetch_desc`` to
+``u_read.fetch_word``, +53.2 ps) and its worst hold path the input port
+``in_bytes[3]`` into its pin register at FF (+4.4 ps, +9.1 ps in release
+1.1). The top's worst setup path is an ingress queue register into a flow
+count (+35.0 ps) and its worst hold path an egress skid register's scan
+path at FF (+8.3 ps). Coverage of lines and branches is 100% and 99.3% in
+the lane (742 lines, 298 branches), 100% and 100% in the context partition,
+and 100% and 99.2% in the top. Every gate-level run of the bench passed,
+``lane_move,shared_burst`` among them, on the synthesized and the final
+netlists from three random starts and from all ones.
+
+The lane's survivors are 3 (``pack_valid`` stuck at 1 in the queue's word
+count, which only makes the issue limit one word more cautious) and 15 (the
+root gate's test enable); mutant 19 was proved equivalent. The context
+partition's are those of release 1.1 (1, 16 and 29). The top's are 24, 25,
+31, 94 and 107, all of release 1.1's but 93, which was proved equivalent
+in this run.
+
+Every own check of the base revision passed: flat timing setup +28.4 ps
+(SS) and hold +6.6 ps (FF) in mode func, idle power 2.713 mW against
+48.928 mW at full load (5.5%), the IR sum 2.39% on VDD and 2.28% on VSS,
+the SLVT share 4.3% in the lane, 7.3% in the context partition, 18.3% in
+the top and 6.8% in the slice, 99.7% of the slice's flops behind a clock
+gate, the scan shift of every chain, the four-state reset check and the
+floorplan checks (lane 43.3%).
+
+13.4 Hand-off and CI
+--------------------
+
+``make handoff-base`` then wrote the base set in the clone in 23 s, 42
+files and 666 MB, with its Liberty views in modes func and shift. Its
+manifest gives the commit as ``cdd90d4...-dirty``, because the sign-off
+runs had rewritten ``runs/signoff.csv`` in the clone, which is the only
+local change. The class-run set was written in the class-run clone
+(``classrun_runs.rst``, section 9).
+
+``bash .ci/run`` in a fresh clone at ``cdd90d4``, beside the clean run's
+partition runs (load average 24 at its end), gave 10 passed and 0 failed in
+2,046 s. In a fresh clone at ``4d97f8e``, with the mended class-run flow and the
+scan check's search depth, it gave 10 passed and 0 failed in 1,416 s.
