@@ -21,8 +21,8 @@ runs belong to the revision's testbench, which is applied as a patch with its
 RTL. Every ``classrun_`` run named below is in a bench entry of the
 revision's sign-off configurations, which run the bench on the patched RTL
 of the lane, the context partition and the top, and the revision's floorplan
-check and run table cover the other rows. All of them ran in the clean run
-of release 1.1 (Class-run revision runs, Section 8). Row R28 comes from a
+check and run table cover the other rows. All of them ran in the sign-off
+runs of release 1.2 (Class-run revision runs, Section 9). Row R28 comes from a
 run of the throughput condition after release 1.1, and its run is in both
 revisions' bench lists.
 

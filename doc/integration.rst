@@ -15,10 +15,11 @@ clock trees, reset synchronizers and scan chains. Its function is given in
 the Hailstone-PPS Specification and its ports in the Hailstone-PPS Interface.
 
 Figures in this datasheet come from the clean ``make signoff`` of release
-1.1 at commit ``7c79c5a`` (base layouts L6, C6 and R9, class-run layouts
-CL6, C6 and CS2) unless a row names another run. The base lane and the
-context partition are the layouts of release 1.0, and where a row names
-the clean run at ``58767c8`` its figure belongs to one of them.
+1.2 at commit ``cdd90d4`` (base layouts L7, C6 and R10) and, for the
+class-run lane and top, from their sign-off in a second clone at
+``c785f22`` (layouts CL10 and CS3), unless a row names another run. The
+context partition is the layout of release 1.0 in both revisions, and where
+a row names the clean run at ``58767c8`` its figure belongs to it.
 
 1.1 Revisions
 -------------
@@ -63,7 +64,7 @@ and 1 stand 2.160 um from the north edge. Each lane holds three
 
 Every signal pin lies on the die edge, on M4 at the west and east edges and
 on M5 at the south edge. The north edge has no pin, and the slice has no
-supply pin (Section 3). The final DEF of the clean run at ``7c79c5a`` holds 351 pins,
+supply pin (Section 3). The final DEF of the clean run at ``cdd90d4`` holds 351 pins,
 counted by edge below.
 
 ====== ===== ==== ================================================ ====================
@@ -156,13 +157,13 @@ above the feed points belongs to the chip. The measured drops at full load
 ================== ====== ========== ========== ======================================
 Level              Limit  VDD        VSS        Run
 ================== ====== ========== ========== ======================================
-lane               1%     0.71%      0.64%      clean run, ``58767c8``
-context partition  1%     0.31%      0.34%      clean run, ``58767c8``
-top                2%     1.68%      1.63%      clean run, ``7c79c5a``
-sum                3%     2.39%      2.28%      clean run, ``7c79c5a``
-class-run lane     1%     0.71%      0.64%      clean run, ``7c79c5a``
-class-run top      2%     1.67%      1.63%      clean run, ``7c79c5a``
-class-run sum      3%     2.38%      2.27%      clean run, ``7c79c5a``
+lane               1%     0.71%      0.64%      clean run, ``cdd90d4``
+context partition  1%     0.31%      0.34%      clean run, ``cdd90d4``
+top                2%     1.68%      1.64%      clean run, ``cdd90d4``
+sum                3%     2.39%      2.28%      clean run, ``cdd90d4``
+class-run lane     1%     0.71%      0.64%      class-run sign-off, ``c785f22``
+class-run top      2%     1.66%      1.62%           class-run sign-off, ``c785f22``
+class-run sum      3%     2.37%      2.26%           class-run sign-off, ``c785f22``
 ================== ====== ========== ========== ======================================
 
 The top's worst points lie over lane 1 (VDD, 11.8 mV) and lane 0 (VSS,
@@ -179,7 +180,7 @@ channels and on M7, M8 and M9 over the whole die. The slice therefore uses
 every layer from M1 to M9 over the whole die.
 
 The specification's top layer is M6 for the partitions and M7 for the top,
-and no net of the clean run at ``7c79c5a`` lies above it. M8 and M9 hold only the
+and no net of the clean run at ``cdd90d4`` lies above it. M8 and M9 hold only the
 grid, whose straps cover 64% of each layer. No chip route has been tried
 across the die, and the layers above M9 are left to the chip. Inside the
 slice, rows keep 1.08 um from every partition edge. The project sets no halo
@@ -218,24 +219,24 @@ because every port budget of Section 5.4 counts from that arrival.
 ================================================== ======== ========== ============ ===============================
 Figure                                             Corner   ``clk``    ``reg_clk``  Run
 ================================================== ======== ========== ============ ===============================
-mean arrival at the top's registers                SS       566.6 ps   160.7 ps     clean run, ``7c79c5a``
-mean arrival at the top's registers                TT       441.6 ps   122.2 ps     clean run, ``7c79c5a``
-mean arrival at the top's registers                FF       373.4 ps   101.5 ps     clean run, ``7c79c5a``
-clock skew, sign-off's figure                      SS       48.0 ps                 clean run, ``7c79c5a``
-worst port register from the mean (limit)          SS       20.8 ps    7.5 ps       clean run, ``7c79c5a``
+mean arrival at the top's registers                SS       522.7 ps   132.7 ps     clean run, ``cdd90d4``
+mean arrival at the top's registers                TT       402.5 ps   103.0 ps     clean run, ``cdd90d4``
+mean arrival at the top's registers                FF       335.6 ps   87.3 ps      clean run, ``cdd90d4``
+clock skew, sign-off's figure                      SS       44.3 ps                 clean run, ``cdd90d4``
+worst port register from the mean (limit)          SS       14.3 ps    15.9 ps      clean run, ``cdd90d4``
                                                             (44.4 ps)  (250 ps)
-worst clock slew of both trees (limit 60 ps)       TT       22.0 ps                 clean run, ``7c79c5a``
-spread over the top's registers, flow's report     SS       49.0 ps    21.8 ps      layout R9 after the ECO
-class-run top, mean arrival at its registers       SS       486.2 ps   127.4 ps     clean run, ``7c79c5a``
-class-run top, mean arrival at its registers       TT       380.2 ps   98.4 ps      clean run, ``7c79c5a``
-class-run top, mean arrival at its registers       FF       323.1 ps   82.9 ps      clean run, ``7c79c5a``
-class-run top, worst port register from the mean   SS       13.3 ps    8.6 ps       clean run, ``7c79c5a``
+worst clock slew of both trees (limit 60 ps)       TT       25.8 ps                 clean run, ``cdd90d4``
+spread over the top's registers, flow's report     SS       24.2 ps    34.6 ps      layout R10 after the ECO
+class-run top, mean arrival at its registers       SS       493.1 ps   223.9 ps     class-run sign-off, ``c785f22``
+class-run top, mean arrival at its registers       TT       385.9 ps   174.9 ps     class-run sign-off, ``c785f22``
+class-run top, mean arrival at its registers       FF       327.7 ps   148.2 ps     class-run sign-off, ``c785f22``
+class-run top, worst port register from the mean   SS       18.3 ps    14.8 ps      class-run sign-off, ``c785f22``
 ================================================== ======== ========== ============ ===============================
 
 The ``clk`` tree reaches 3,751 registers of the top and the five partition
 clock pins, each balanced with the insertion delay of its partition's timing
 view. The two revisions' tops were built separately, and their insertion
-delays differ by 80 ps on ``clk`` at SS, so the chip must take each
+delays differ at SS by 30 ps on ``clk`` and 91 ps on ``reg_clk``, so the chip must take each
 revision's figures. The ``reg_clk`` tree reaches the 86 registers of the register port.
 
 5.3 Clock relationship
@@ -277,12 +278,12 @@ scan ports in ``shift``                          both        5.0 ns     50%    5
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output
 into 10 fF, and the chip must not drive or load the pins harder than that.
 ``rst_n`` and ``reg_rst_n`` are asynchronous and have no budget. The worst
-paths of the clean run at ``7c79c5a`` end at +21.9 ps of setup (SS), an
-ingress queue register into a clock gate's enable, and +10.1 ps of hold
-(FF), a scan input of the register block. Flat timing of the whole slice
-with the port budgets gave +20.5 ps of setup and +6.5 ps of hold in the
-base revision, and +4.5 ps and +6.7 ps in the class-run revision, so the
-budgets leave the slice little margin of its own.
+paths of the clean run at ``cdd90d4`` end at +35.0 ps of setup (SS), an
+ingress queue register into a flow count, and +8.3 ps of hold (FF), the
+scan path of an egress skid register. Flat timing of the whole slice with
+the port budgets gave +28.4 ps of setup and +6.6 ps of hold in the base
+revision, and +17.4 ps and +6.8 ps in the class-run revision, so the budgets
+leave the slice little margin of its own.
 
 
 6. Resets
@@ -371,22 +372,22 @@ cycles that an access takes is neither specified nor measured.
 =======
 
 Every flop is a scan flop, and the slice has 25 chains stitched by location.
-The chains of the clean run at ``7c79c5a`` are listed below, as the shift check
+The chains of the clean run at ``cdd90d4`` are listed below, as the shift check
 traced them through the final netlists.
 
 ============= ======================== ============= ================================= =================
 Bits          Level                    Clock         Flops per chain                   Inverting chains
 ============= ======================== ============= ================================= =================
-3:0           lane 0                   ``clk``       1,506, 1,507, 1,506, 1,507        1 and 3
-7:4           lane 1                   ``clk``       1,506, 1,507, 1,506, 1,507        5 and 7
-11:8          lane 2                   ``clk``       1,506, 1,507, 1,506, 1,507        9 and 11
-15:12         lane 3                   ``clk``       1,506, 1,507, 1,506, 1,507        13 and 15
+3:0           lane 0                   ``clk``       1,503, 1,504, 1,503, 1,504        0 and 2
+7:4           lane 1                   ``clk``       1,503, 1,504, 1,503, 1,504        4 and 6
+11:8          lane 2                   ``clk``       1,503, 1,504, 1,503, 1,504        8 and 10
+15:12         lane 3                   ``clk``       1,503, 1,504, 1,503, 1,504        12 and 14
 19:16         context partition        ``clk``       1,421, 1,422, 1,421, 1,422        16 and 18
-23:20         top                      ``clk``       937, 938, 938, 938                20
+23:20         top                      ``clk``       940, 941, 941, 941                21, 22 and 23
 24            top                      ``reg_clk``   86                                none
 ============= ======================== ============= ================================= =================
 
-The 25 chains hold 33,627 flops. The tester must expect the complement of
+The 25 chains hold 33,591 flops. The tester must expect the complement of
 the shifted data at the inverting chains.
 
 In mode ``shift`` the tester drives the following.
@@ -396,10 +397,11 @@ In mode ``shift`` the tester drives the following.
 * ``clk`` and ``reg_clk`` at 10 ns or slower, both running, since chain 24
   shifts on ``reg_clk``.
 * ``scan_in[24:0]``, with ``scan_out[24:0]`` observed. The longest chain
-  needs 1,507 shift cycles, 15.07 us at 10 ns.
+  needs 1,504 shift cycles, 15.04 us at 10 ns (1,740 and 17.40 us in
+  the class-run revision, whose lane chains hold 1,739 and 1,740 flops).
 
-In the clean run at ``7c79c5a`` shift timing passed with setup at +4,594 ps
-(SS) and hold at +10.1 ps (FF), and every chain shifted intact in
+In the clean run at ``cdd90d4`` shift timing passed with setup at +4,611 ps
+(SS) and hold at +8.3 ps (FF), and every chain shifted intact in
 simulation of the final netlists of both revisions. A capture mode (``scan_en`` = 0 with ``test_mode`` = 1)
 is not defined or timed, and no test patterns have been generated.
 
@@ -413,36 +415,34 @@ without cell delays. Idle is the window after it (14,802.2 to 16,578.2 ns),
 with clocks running and no traffic, on the final netlists. The SRAM share at
 full load adds the specification's estimate of 2.0 mW for each two-port
 macro and 3.5 mW for each bank to what the SRAM views give. All figures
-below come from the clean run, ``7c79c5a``. Leakage was not read in that
-run, and its column gives release 1.0's figures for the unchanged base lane
-and context partition only.
+below come from the clean run at ``cdd90d4`` and, for the class-run lane
+and top, from their sign-off at ``c785f22``. Leakage is sign-off's figure
+at TT for each level, and the slice's is the sum of its levels' copies.
 
 ============== ====== ========== ========== =========== =========== ===========
 Level          Copies Full load  SRAMs      Cells, full Cells, idle Leakage, TT
 ============== ====== ========== ========== =========== =========== ===========
-lane           4      33.35 mW   24.42 mW   8.93 mW     0.322 mW    0.425 mW
+lane           4      33.42 mW   24.40 mW   9.02 mW     0.338 mW    0.427 mW
 context        1      36.18 mW   34.63 mW   1.56 mW     0.577 mW    1.077 mW
-top, own cells 1      11.82 mW   none       11.82 mW    0.994 mW    not read
-slice                 181.39 mW  132.31 mW  49.08 mW    2.857 mW    not read
-class-run lane 4      33.19 mW   24.53 mW   8.66 mW     0.259 mW    not read
+top, own cells 1      11.29 mW   none       11.29 mW    0.785 mW    0.083 mW
+slice                 181.17 mW  132.23 mW  48.93 mW    2.713 mW    2.868 mW
+class-run lane 4      33.00 mW   24.54 mW   8.46 mW     0.284 mW    0.434 mW
 class-run ctx  1      36.54 mW   34.96 mW   1.58 mW     0.577 mW    1.077 mW
-class-run top  1      11.18 mW   none       11.18 mW    0.851 mW    not read
-class-run sl.         180.46 mW  133.07 mW  47.39 mW    2.464 mW    not read
+class-run top  1      11.35 mW   none       11.35 mW    0.969 mW    0.088 mW
+class-run sl.         179.89 mW  133.12 mW  46.78 mW    2.680 mW    2.901 mW
 ============== ====== ========== ========== =========== =========== ===========
 
 The slice draws about 259 mA at 0.7 V at full load. Idle standard-cell power
-is 5.8% of full load, against the specification's limit of 15%. In the idle
+is 5.5% of full load, against the specification's limit of 15%. In the idle
 window the SRAM views give a further 0.389 mW for each lane and 1.036 mW for
-the context partition. In release 1.0 leakage was computed at TT only, and
-the SRAM views gave 2.578 mW of the slice's 2.866 mW. Leakage at FF was not
-computed.
+the context partition. Leakage at FF was not computed.
 
 The class-run rows come from the revision's workload run, whose sustained
 window is 7,936.2 to 17,023.1 ns and idle window 18,842.6 to 20,618.6 ns.
 The context partition is the same layout, and its figure differs only by
-the revision's traffic. The class-run slice draws about 258 mA at full load,
-and its idle standard-cell power is 5.2% of full load. Its lanes have 439
-clock gates each, against 1,239 in release 1.0, and draw 1.7 mW less.
+the revision's traffic. The class-run slice draws about 257 mA at full load,
+and its idle standard-cell power is 5.7% of full load. Its lanes have 441
+clock gates each, against 1,063 in the base lanes.
 
 
 10. Views
@@ -499,15 +499,15 @@ the base revision by up to 9.5 ps on the input of each lane's chain 3
 (``scan_in`` 3, 7, 11 and 15). ``scan_en`` and ``test_mode`` have no
 arcs in either mode, because each mode holds them by case analysis, so the
 chip must keep them steady while a mode is timed. The views of both
-modes were written by ``make handoff`` after the clean run at ``7c79c5a``,
-from sign-off's extraction.
+modes were written by ``make handoff-base`` after the clean run at
+``cdd90d4`` and by ``make handoff-classrun`` in the class-run clone at
+``0470a5e``, from sign-off's extraction.
 
-The sets written at ``7c79c5a`` from the clean run's build folder hold 42
-files each, with Liberty in modes ``func`` and ``shift``, 671 MB for the
-base revision and 734 MB for the class-run revision, and took 127 s for
-both. Their manifests name the commit ``-dirty``, because that run's
-sign-off had rewritten ``runs/signoff.csv`` in the clone, which was its
-only local change.
+The sets hold 42 files each, with Liberty in modes ``func`` and ``shift``,
+666 MB for the base revision and 738 MB for the class-run revision. Their
+manifests name the commits ``-dirty``, because the sign-off runs had
+rewritten ``runs/signoff.csv`` in each clone, which was the only local
+change.
 
 The SRAM macros have no layout in the GDS. Their cells are empty and stand
 only as their LEF pins and obstructions, so the chip must merge memory
@@ -524,10 +524,11 @@ Part                                Base                                        
 =================================== =========================================== ===========================================
 die, pins, grid, feed points        as in Sections 1 to 3                       the same
 context partition                   layout C6                                   the same build, reused
-lane netlist, GDS, Liberty, SPEF    base lane, layout L6                        rebuilt from the patched RTL in the same
-                                                                                outline, pins and SRAM places
-top netlist, GDS, Liberty, SPEF     base top, layout R9                         synthesized again for the new register
-                                                                                decode and ID, then placed and routed
+lane netlist, GDS, Liberty, SPEF    base lane, layout L7                        rebuilt from the patched RTL in the same
+                                                                                outline, pins and SRAM places, layout CL10
+top netlist, GDS, Liberty, SPEF     base top, layout R10                        synthesized again for the new register
+                                                                                decode and ID, then placed and routed,
+                                                                                layout CS3
 ID register (0x000)                 0x5053_0001                                 0x5053_0002
 FOLLOW_HI, states 32 to 35, CLASS   reserved                                    used
 context word bits 122:99            written 0, ignored on a load                run counters
@@ -542,52 +543,48 @@ of states 32 to 35.
 11. Known limits
 ================
 
-The following limits apply to release 1.1.
+The following limits apply to release 1.2.
 
 * **The class-run revision misses its lane utilization target.** Its lane
   places at 49.7% of the core against the about 47% that the specification
   expects (45.5% to 48.5%), after three attempts that took it from 51.4%.
   Every level of the revision passes sign-off, and the revision is not
   signed off as a whole for this miss alone (run record "Class-run
-  revision runs", Sections 6 to 8).
+  revision runs", Sections 6 to 9).
 * **The top's RTL proof rests on the rtl check.** Since release 1.1 the
   ingress's flow-table counters are declared so that the rtl check and
   synthesis name them alike, and the check proves every register of both
   tops. The equivalence checker's own proof of the synthesized top against
   the RTL still ends undecided (run record "Whole sign-off runs of the
   frozen RTL", Section 10).
-* **Mutants survive at every level.** The clean run at ``7c79c5a`` left the
-  survivors below. The run record "Whole sign-off runs of the frozen RTL",
-  Sections 4 and 7, explains those of the base top, and none of them was
-  found to change an output of the slice within the interface. The top's
-  root-gate and reset-stretch survivors recur in the class-run top under
-  other numbers. The class-run top's 106 writes a context that the scan
-  core does not read while the previous context is carried. The effects of
-  the lanes' survivors have not been analysed.
+* **Mutants survive at every level.** The sign-off runs of release 1.2
+  left the survivors below. The run record "Whole sign-off runs of the
+  frozen RTL", Sections 4 and 7, explains those of the base top, and none
+  of them was found to change an output of the slice within the interface.
+  The top's root-gate and reset-stretch survivors recur in the class-run
+  top under other numbers. The class-run top's 107 writes a context that
+  the scan core does not read while the previous context is carried. The
+  effects of the lanes' survivors have not been analysed beyond the
+  descriptions below.
 
   ========= ======= ===== ======== =================================================================
   Revision  Level   Draw  Mutant   Change
   ========= ======= ===== ======== =================================================================
-  base      lane    all   3        ``u_events.pack_valid`` held at 1 in the count of words used
+  base      lane    all   3        ``u_events.pack_valid`` held at 1 in the count of words used,
+                                   which makes the issue limit one word more cautious
   base      lane    all   15       the root clock gate's test enable held at 1
-  base      lane    all   19       bit 0 of a written token length inverted in the test
-                                   ``length >= 2`` alone, which bit 0 never changes (equivalent;
-                                   proved so in CI at ``a134c4e``, not ended in the loaded run)
-  base      lane    ctrl  96       the event queue's ``busy`` held at 0
   base      context all   1        bit 108 of lane 3's load data inverted
   base      context all   16       response data forced while its valid is low
   base      context all   29       bit 99 of bank 0's save data inverted
   base      top     all   24, 25   the top's root gate and lane 3's root gate held open
   base      top     all   31       lane 0's ``in_flow_end`` lost, which adds a save of a closed flow
-  base      top     ctrl  93       lane 3's event packing register loaded in every cycle
   base      top     ctrl  94       lane 1's scan drain counter reloaded in every cycle
   base      top     ctrl  107      the reset stretch shortened, which no specified minimum forbids
   class-run lane    all   3, 16    as the base lane's 3 and 15
-  class-run lane    ctrl  98       as the base lane's 96
   class-run context all   16       as the base context partition's 16
   class-run top     all   25, 26   as the base top's 24 and 25
-  class-run top     ctrl  93, 105  as the base top's 94 and 107
-  class-run top     ctrl  106      lane 0's context copy chosen while the previous context is carried
+  class-run top     ctrl  94, 106  as the base top's 94 and 107
+  class-run top     ctrl  107      lane 0's context copy chosen while the previous context is carried
   ========= ======= ===== ======== =================================================================
 
 * **The class-run bench catches context mutants 1 and 29.** They flip bits
@@ -601,12 +598,12 @@ The following limits apply to release 1.1.
   every lane reports an event after the reset. No event disagrees with the
   reference model, so the likely cause is that seed's random token table.
 * **Margins are small.** After the 8 ps uncertainty the worst hold
-  slack is +9.1 ps in the lane (SS), +5.0 ps in the context partition (FF),
-  +10.1 ps in the top (FF) and +6.5 ps in flat timing (FF). The class-run
-  revision has +8.4 ps in the lane, +10.2 ps in the top and +6.7 ps in
-  flat timing, and its flat setup margin is +4.5 ps (SS). The context
-  partition's worst setup path, +6.1 ps, is a port path through five hold
-  buffers.
+  slack is +4.4 ps in the lane (FF, the input port ``in_bytes[3]`` into its
+  pin register), +5.0 ps in the context partition (FF), +8.3 ps in the top
+  (FF) and +6.6 ps in flat timing (FF). The class-run revision has +8.3 ps
+  in the lane, +9.9 ps in the top and +6.8 ps in flat timing, and its flat
+  setup margin is +17.4 ps (SS). The context partition's worst setup path,
+  +6.1 ps, is a port path through five hold buffers.
 * **SRAM figures are estimates.** The SRAM timing views are typical only,
   the SRAMs have no layout, and their power is the views' figure plus the
   specification's estimate.
@@ -623,7 +620,10 @@ The following limits apply to release 1.1.
   behind them is not in sign-off's record.
 * **Scan capture is untimed.** Only shift is a test mode, and capture has
   been neither timed nor simulated.
-* **Reserved event bits are a listed crossing.** Bits 0 to 23 of each
-  lane's ``event_data`` (bits 6 to 23 in the class-run revision) are tied
+* **Reserved event bits are a listed crossing.** Bits 0 to 19 of each
+  lane's ``event_data`` (bits 6 to 19 in the class-run revision) are tied
   constant, and the crossing check takes them as listed without checking
   them.
+* **The register port reset has a clock limit.** Its outcome holds only
+  with a ``reg_clk`` period of at least twice the ``clk`` period (Section
+  5.3). No run of the slice has cut accesses with a faster ``reg_clk``.
