@@ -13,68 +13,80 @@ same outlines and pins.
 
 <img src="doc/images/pps_slice_place.png" alt="Placed slice" width="320">
 
-The picture shows the placed base slice of the clean run at `7c79c5a`,
+The picture shows the placed base slice of the clean run at `cdd90d4`,
 with the lanes and the context partition as their placed abstracts; the
 ingress is green, the feeds magenta, the egress yellow and the register
 port cyan.
 
 ## Status
 
-Release 1.1 (tag `v1.1`, commit `7c79c5a`) delivers two revisions on the
-same die, pins and supply grid: the base revision (literal tokens, 32
+Release 1.2 (tag `v1.2`, commit `0470a5e`) delivers two revisions on
+the same die, pins and supply grid: the base revision (literal tokens, 32
 grammar states) and the class-run revision (four class-run tokens a lane,
-36 states), whose RTL and bench are patches in `eco/`. One
-`make signoff SIGNOFF_JOBS=14` in a fresh clone at `7c79c5a`, with an empty
-build folder and an empty home folder, built both revisions to GDS and ran
-every sign-off configuration and own check in 3 h 27 min
-(`runs/signoff_runs.rst` section 12, `runs/classrun_runs.rst` section 8).
-`make handoff` then wrote both revisions' views from that build.
+36 states), whose RTL and bench are patches in `eco/`. Against release 1.1
+the lanes carry their packet-end markers as a count on their event items,
+so that the result port no longer idles behind markers when the four
+lanes' event bursts arrive together (bench run `shared_burst`), and the
+documents state the register port reset's clock limit.
+
+The figures come from two runs (`runs/signoff_runs.rst` section 13,
+`runs/classrun_runs.rst` section 9):
+
+- One `make signoff SIGNOFF_JOBS=14` in a fresh clone at `cdd90d4`, with an
+  empty build folder and an empty home folder, built both revisions and
+  ran every sign-off configuration and own check in 1 h 49 min. The base
+  levels and the class-run context partition passed there; the class-run
+  lane failed sign-off's clock check (port registers' clocks 52.6 ps from
+  their mean, against 44.4 ps).
+- The class-run lane's flow then delays its free clock tree to the gated
+  one (`c785f22`). The class-run lane and top were built and signed off
+  again in a second fresh clone at that flow, beside copies of the clean
+  run's base folders, and the class-run own checks were run there at
+  `0470a5e`, whose only change is the scan check's search depth. The base
+  levels' databases are unchanged by both commits (the base lane's and
+  context partition's clock tree stages rebuilt byte for byte).
 
 - **Base revision: signed off.** SIGNOFF PASS at `pps_lane`, `pps_ctx` and
   `pps_slice`, with the locked die area goals judged, and every own check
-  passes. Against release 1.0 only the top changed: the ingress's
-  flow-table counters are declared so that the rtl check pairs them by
-  name, and the top's rtl check now proves every register without a
-  `[[retimed]]` entry.
-- **Class-run revision: SIGNOFF PASS at every level, one target open.** Its
-  lane places at 49.7% of the core (51.4% in release 1.0) against the about
-  47% that the specification expects (45.5% to 48.5% judged), so the
-  floorplan check misses and the revision is not signed off as a whole
-  (`signoff/pending`, `classrun_lane_utilization`). Every other own check
   passes.
+- **Class-run revision: SIGNOFF PASS at every level, one target open.** Its
+  lane places at 49.7% of the core against the about 47% that the
+  specification expects (45.5% to 48.5% judged), so the floorplan check
+  misses and the revision is not signed off as a whole (`signoff/pending`,
+  `classrun_lane_utilization`). Every other own check passes.
 
 | Target | Limit | Base | Class-run | Source |
 |---|---|---|---|---|
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +57.5 ps, hold +9.1 ps, IR 0.71% VDD and 0.64% VSS, 33.35 mW | PASS: setup +35.5 ps, hold +8.4 ps, IR 0.71% and 0.64%, 33.19 mW | sign-off reports |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +53.2 ps, hold +4.4 ps, IR 0.71% VDD and 0.64% VSS, 33.42 mW | PASS: setup +40.3 ps, hold +8.3 ps, IR 0.71% and 0.64%, 33.00 mW | sign-off reports |
 | Context partition, whole sign-off | SIGNOFF PASS | PASS: setup +6.1 ps, hold +5.0 ps, IR 0.31% and 0.34%, 36.18 mW | PASS with the revision's bench, same layout: 36.54 mW | sign-off reports |
-| Top, whole sign-off | SIGNOFF PASS | PASS: setup +21.9 ps, hold +10.1 ps, IR 1.68% and 1.63%, 181.4 mW, DRC and LVS clean | PASS: setup +32.7 ps, hold +10.2 ps, IR 1.67% and 1.63%, 180.5 mW, DRC and LVS clean | sign-off reports |
+| Top, whole sign-off | SIGNOFF PASS | PASS: setup +35.0 ps, hold +8.3 ps, IR 1.68% and 1.64%, 181.2 mW, DRC and LVS clean | PASS: setup +29.7 ps, hold +9.9 ps, IR 1.66% and 1.62%, 179.9 mW, DRC and LVS clean | sign-off reports |
 | Frozen outline, pins and pin order | unchanged from the base | the base | 0 changes at lane and top | sign-off `frozen` |
 | Die area goals | lane 12,948 to 13,209, context 33,273 to 33,946, slice 104,591 to 106,704 um2 | 13,069, 33,603 and 105,860 um2 | the same outlines | sign-off goals |
 | Lane aspect ratio | 1.27 to 1.33 | 1.302 | 1.302 | `make check-floorplan-pps_lane` |
-| Lane utilization | 43% base, about 47% class-run (45.5% to 48.5%) | 43.3% | **49.7%, missed** (51.4% in release 1.0) | `make check-floorplan-pps_lane`, `make classrun-check-floorplan-pps_lane` |
+| Lane utilization | 43% base, about 47% class-run (45.5% to 48.5%) | 43.3% | **49.7%, missed** | `make check-floorplan-pps_lane`, `make classrun-check-floorplan-pps_lane` |
 | Context utilization | 46% | 46.7% | the same layout | `make check-floorplan-pps_ctx` |
 | Channels | 12 um or less | 12.0 um widest | the same die | `make check-floorplan-pps_slice` |
 | Global route overflow | none | 0 at every level | 0 at every level | `runs/outline_runs.rst`, `runs/classrun_runs.rst` |
-| Grammar loop | +60 ps or better at placement | +133.3 ps placed, +72.7 ps after the ECO | +108.0 ps placed, +24.4 ps after the ECO | `runs/classrun_runs.rst` |
-| Cells against the plan | about 116,000 planned | 125,590 synthesized, 176,746 placed | 147,111 synthesized, 201,026 placed | `doc/spec.rst` section 2, `scripts/cell_counts.py` |
-| Throughput, workload run | at least 16.0 bytes a cycle | 16.000 | 16.000 | sign-off goals |
+| Grammar loop | +60 ps or better at placement | +139.2 ps placed, +65.4 ps after the ECO | +116.4 ps placed, +41.1 ps after the ECO | `runs/signoff_runs.rst`, `runs/classrun_runs.rst` |
+| Cells against the plan | about 116,000 planned | 124,978 synthesized, 174,347 placed | 147,111 synthesized, 200,485 placed | `doc/spec.rst` section 2, `scripts/cell_counts.py` |
+| Throughput, workload, `event_burst` and `shared_burst` | at least 16.0 bytes a cycle | 16.000, 16.000, 16.000 | 16.000, 16.000, 16.000 | sign-off bench figures |
 | Coverage, lines and branches | 90% at every level | lane 100% and 99.3%, context 100% and 100%, top 100% and 99.2% | lane 100% and 99.5%, context 100% and 100%, top 100% and 99.4% | sign-off coverage |
-| Mutants, all and control draws | 85% and 70% | lane 27/30 and 19/20, context 27/30 and 20/20, top 27/30 and 17/20 | lane 28/30 and 19/20, context 29/30 and 20/20, top 28/30 and 17/20 | sign-off mutants |
-| Static drop, levels added | 3% a rail | 2.39% VDD, 2.28% VSS | 2.38% VDD, 2.27% VSS | `make targets` |
-| SLVT share | 35% or less | lane 4.3%, context 7.3%, top 21.4%, slice 7.4% | lane 5.7%, top 14.6%, slice 7.0% | `make targets` |
+| Mutants, all and control draws | 85% and 70% | lane 28/30 and 20/20, context 27/30 and 20/20, top 27/30 and 18/20 | lane 28/30 and 20/20, context 29/30 and 20/20, top 28/30 and 17/20 | sign-off mutants |
+| Static drop, levels added | 3% a rail | 2.39% VDD, 2.28% VSS | 2.37% VDD, 2.26% VSS | `make targets` |
+| SLVT share | 35% or less | lane 4.3%, context 7.3%, top 18.3%, slice 6.8% | lane 5.3%, top 17.0%, slice 7.0% | `make targets` |
 | Clock-gated flops | 95% or more | lane 99.9%, context 99.9%, top 97.9%, slice 99.7% | lane 99.9%, slice 99.7% | `make targets` |
-| Idle power | 15% of full load or less | 5.8% (2.857 of 49.08 mW) | 5.2% (2.464 of 47.39 mW) | `make idle-power`, `make targets` |
-| Flat timing, port paths judged | setup and hold met | setup +20.5 ps (SS), hold +6.5 ps (FF) | setup +4.5 ps, hold +6.7 ps | `make flat-timing` |
+| Idle power | 15% of full load or less | 5.5% (2.713 of 48.93 mW) | 5.7% (2.680 of 46.78 mW) | `make idle-power`, `make targets` |
+| Flat timing, port paths judged | setup and hold met | setup +28.4 ps (SS), hold +6.6 ps (FF) | setup +17.4 ps, hold +6.8 ps | `make flat-timing` |
 | Scan shift through every chain | every chain intact | PASS at every level | PASS at every level | `make scan-sim-LEVEL` |
 | Four-state reset check | no control output unknown | PASS | PASS | `make xcheck-final` |
-| CI | about 20 minutes | 10 passed, 0 failed in 18.0 minutes at `a134c4e`, beside the end of the release run, both revisions' steps included | | `bash .ci/run` |
+| CI | about 20 minutes | 10 passed, 0 failed in 23.6 minutes at `4d97f8e` (code of `0470a5e`), both revisions' steps included; 34.1 minutes at `cdd90d4` beside the clean run | | `bash .ci/run` |
 
-The lock check had nothing to compare in the clone, which lies outside
-the project's workspace; `signoff lock` in the workspace at the same
-commit gave LOCK PASS. Figures at placement rest on ideal clocks and are
-estimates. The hand-off sets were written at `7c79c5a` with
-`runs/signoff.csv` rewritten by that run's sign-off, so their manifests
-name the commit `-dirty`.
+The lock check had nothing to compare in the clones, which lie outside
+the project's workspace; `signoff lock` in the workspace gave LOCK PASS at
+`0470a5e`. Figures at placement rest on ideal clocks and are
+estimates. The hand-off sets were written in the two clones with
+`runs/signoff.csv` rewritten by their sign-off runs, so their manifests
+name the commits `cdd90d4` and `0470a5e` with `-dirty`.
 
 The `make classrun-…` targets run the same checks on the class-run
 revision's build folder.
@@ -82,32 +94,42 @@ revision's build folder.
 ## Open items and known gaps
 
 - **Class-run lane utilization.** 49.7% of the core against about 47%
-  (45.5% to 48.5% judged), the best figure after three attempts. The
-  third went at the RTL's added area: the class-run lane's clock gates
-  take up to 24 registers each (439 gates instead of 1,239), and the
-  select stage decodes each class's bounds once for short runs, proved
-  equal to release 1.0's module (`make classrun-module-equiv`). Together
-  they took the lane from 51.4% to 49.7%. The load path's boundary round
-  (a full grammar round, about 90 um2 in synthesis) and the carried
-  packet's boundary decision at the head of the select loop (about 60 um2)
-  are the largest parts left, and removing either changes the scan core's
-  architecture and the boundary token's timing that the specification
-  fixes (`runs/classrun_runs.rst` sections 6 and 7).
-- **Mutant survivors.** Base: lane 3, 15, 19 and 96, context 1, 16 and 29,
-  top 24, 25, 31, 93, 94 and 107. Class-run: lane 3, 16 and 98, context 16,
-  top 25, 26, 93, 105 and 106. The lane's 19 inverts bit 0 of a token
-  length only in the test `length >= 2`, which bit 0 does not change, so it
-  is equivalent. Sign-off proved it so in CI at `a134c4e`, while in the
-  loaded release run its proof did not end and it counted as a survivor. The top's 24, 25 and 94
-  (class-run 25, 26 and 93) only hold a clock gate open and 31 only adds a
-  save of a closed flow; bench probes caught them, but sign-off refuses a
-  bench that binds inside the design (`runs/signoff_runs.rst` section 7). A
-  reset root with no stretch passes `short_reset`, and the specification
-  sets no minimum stretch (107, class-run 105). The class-run top's 106
-  writes a context that the scan core never reads while the previous one
-  is carried, which a scratch monitor confirmed at 2,058 loads, and the
-  equivalence checker gave no valid proof (`runs/classrun_runs.rst`
-  section 5).
+  (45.5% to 48.5% judged), the best figure after three attempts, and the
+  packet-end marker count leaves it there (run CL10). The third attempt
+  went at the RTL's added area: the class-run lane's clock gates take up
+  to 24 registers each, and the select stage decodes each class's bounds
+  once for short runs, proved equal to release 1.0's module (`make
+  classrun-module-equiv`). The load path's boundary round (a full grammar
+  round, about 90 um2 in synthesis) and the carried packet's boundary
+  decision at the head of the select loop (about 60 um2) are the largest
+  parts left, and removing either changes the scan core's architecture and
+  the boundary token's timing that the specification fixes
+  (`runs/classrun_runs.rst` sections 6, 7 and 9).
+- **Class-run sign-off in a second clone.** The clean run at `cdd90d4`
+  signed off the base revision and the class-run context partition; its
+  class-run lane failed the clock check. The class-run lane and top were
+  then built and signed off in a second fresh clone at `c785f22`, beside
+  copies of the clean run's base folders, and no single run from an empty
+  folder has yet built and signed off both revisions at `0470a5e`.
+- **Class-run lane clock tree.** Its input port registers, on the free
+  clock ahead of the root gate, saw the clock 52.6 ps before the mean of
+  its port registers at SS. Its flow now puts two delay buffers at the
+  root of the free tree (`flow/common/free_tree_balance.tcl`, set in
+  `mk/classrun.mk`), which leaves 12.9 ps. The base lane, at 25.3 ps,
+  leaves the setting off.
+- **Mutant survivors.** Base: lane 3 and 15, context 1, 16 and 29, top 24,
+  25, 31, 94 and 107. Class-run: lane 3 and 16, context 16, top 25, 26, 94,
+  106 and 107. The top's 24, 25 and 94 (class-run 25, 26 and 94) only hold
+  a clock gate open or reload a drain counter, and 31 only adds a save of a
+  closed flow; bench probes caught them, but sign-off refuses a bench that
+  binds inside the design (`runs/signoff_runs.rst` section 7). A reset root
+  with no stretch passes `short_reset`, and the specification sets no
+  minimum stretch (107, class-run 106). The class-run top's 107 writes a
+  context that the scan core never reads while the previous one is
+  carried, which a scratch monitor confirmed at 2,058 loads in release 1.1,
+  and the equivalence checker gave no valid proof
+  (`runs/classrun_runs.rst` section 5). The lanes' 3 only makes the event
+  queue's issue limit one word more cautious.
 - **Seed 8.** The `core_reset`, `power_up` and `registers` entries fail on
   seed 8, and sign-off runs them on their own seeds, where they pass. A run
   of `+test=core_reset +seed=8` on the base RTL reports 2 events at the
@@ -115,12 +137,17 @@ revision's build folder.
   rule that every lane reports an event after the reset with full lanes
   ("no event from lane 0"). No event disagrees with the reference model,
   so the likely cause is the random token table of that seed, which gives
-  lane 0 no event. The bench is locked for release 1.1, so the fix waits
-  until it is open again.
-- **Small margins.** The class-run slice's flat setup margin is +4.5 ps
-  (SS), the context partition's worst setup path (+6.1 ps) is a port path
-  through five hold buffers, and hold margins are 5 to 10 ps after the
-  8 ps uncertainty.
+  lane 0 no event. The bench was not changed for it in this release.
+- **Register port reset clock limit.** The outcome of a register port
+  reset holds only with a `reg_clk` period of at least twice the `clk`
+  period (specification section 4.2), a count from the crossing wires'
+  bound and the synchronizers. The bench runs the register port at the
+  rated 5.0 ns, and no run here has cut accesses with a faster `reg_clk`.
+- **Small margins.** The lane's worst hold path is the input port
+  `in_bytes[3]` into its pin register at FF (+4.4 ps after the 8 ps
+  uncertainty), the context partition's worst setup path (+6.1 ps) is a
+  port path through five hold buffers, and the other hold margins are 5
+  to 10 ps.
 - **Estimates.** The SRAMs have no layout and typical timing views only, so
   their timing, power and IR are estimates; the kit has no LVS deck and no
   antenna rules. Scan capture is neither timed nor simulated.
@@ -131,9 +158,46 @@ revision's build folder.
   files that sign-off read.
 - **Flow-table counters.** The equivalence checker's proof of the
   synthesized top against the RTL still ends undecided. The top's rtl
-  check proves every register of both tops since the counters were
-  declared anew, and the resynthesized top is proved equal to release
-  1.0's synthesis (`runs/signoff_runs.rst` section 10).
+  check proves every register of both tops (3,846 of 3,846 in this
+  release), and the resynthesized top was proved equal to release 1.0's
+  synthesis (`runs/signoff_runs.rst` section 10).
+
+## Release 1.2
+
+Release 1.2 is commit `0470a5e`, tagged `v1.2`; the commits after it hold
+its run records, pictures and documents. Against release 1.1:
+
+- **Packet-end markers ride on the lanes' items.** A lane keeps waiting
+  markers in a 4-bit count and sends them with its next event item (event
+  bits 23:20 at the lane port, 0 on `rs_data`); it sends an item of
+  markers alone only when 15 wait and another packet ends or when nothing
+  else is on its way. The egress counts an item's markers at the head of
+  its skid buffer. The bench's new run `shared_burst` (eight flows whose
+  event bursts reach the four lanes together, within the throughput
+  condition) carried 15.354 bytes a cycle before and 16.000 after, in both
+  revisions (specification sections 7.2 and 12.1, interface section 2.3,
+  review row R28).
+- **Documents.** The specification derives the rates of packets longer
+  than a lane holds from 1,856 bytes (7.3 bytes a cycle for 4,096-byte
+  packets, 5.0 for 9,000), states when a packet retires and starts and
+  when STATUS counts it, and derives the register port reset's clock
+  limit; the interface and the integration datasheet state the limit and
+  when `reg_clk` may stop.
+- **Flow.** The lane's flow buffers its `scan_in` ports before the clock
+  tree, the class-run lane's flow balances its free clock tree to the gated
+  one, and the scan shift check follows up to 32 buffers between chain
+  elements. The context partition's layout is that of release 1.0.
+
+| Level | Release 1.1 setup, hold | Release 1.2 setup, hold | Release 1.2 power |
+|---|---|---|---|
+| base lane | +57.5 ps, +9.1 ps | +53.2 ps, +4.4 ps | 33.42 mW |
+| base top | +21.9 ps, +10.1 ps | +35.0 ps, +8.3 ps | 181.17 mW |
+| class-run lane | +35.5 ps, +8.4 ps | +40.3 ps, +8.3 ps | 33.00 mW |
+| class-run top | +32.7 ps, +10.2 ps | +29.7 ps, +9.9 ps | 179.89 mW |
+
+No ECO script or metal change of an earlier layout stands in the tree:
+the flow's ECO stage (`flow/common/eco.tcl`, `flow/pps_slice/eco.tcl`)
+repairs each new routed database and names no instance of an old one.
 
 ## Release 1.1
 
@@ -181,7 +245,7 @@ The outlines below are frozen for both revisions.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the three levels, wrappers for SRAMs, clock gates and synchronizers, and simulation models of the two SRAMs; the base revision's RTL, frozen at `dd2edae` but for the declaration of the ingress's flow-table counters (`02cde66`, proved equal) |
+| `rtl/` | SystemVerilog of the three levels, wrappers for SRAMs, clock gates and synchronizers, and simulation models of the two SRAMs; the base revision's RTL, whose function changed since `dd2edae` only in the lanes' packet-end marker count and the egress that reads it (`c545373`) |
 | `eco/` | the class-run revision's RTL patch and its bench and reference model patch |
 | `tb/` | self-checking slice testbench and reference model |
 | `model/` | protocol models of flow affinity and the context save and load (`make model`) |
