@@ -106,15 +106,15 @@ after a core reset.
 Every run is timed in mode func after its ECO round, with extracted
 parasitics. T1 and T2 were stopped after global routing.
 
-====  ===============================================  =========  =========  ========  ========
-Run   Change                                           Setup SS   Hold FF    Overflow  Cells
-====  ===============================================  =========  =========  ========  ========
-T1    slot FIFOs of 32 (128-entry lookup)              -83.0 ps   n/a        84 edges  18,002
-T2    T1 with skid gates and captured done pins        failed     n/a        2% of die 18,361
-T3    flow tables, FIFOs of 32                         +4.9 ps    +10.1 ps   0         n/a
-T4    T3 with the register port held off after reset   +9.7 ps    +10.4 ps   0         15,989
-R7    T4 with FIFOs of 48 on lanes of 103.68 um        +3.9 ps    +10.0 ps   1 edge    16,803
-====  ===============================================  =========  =========  ========  ========
+====  ===============================================  =========  =========  =========  ========
+Run   Change                                           Setup SS   Hold FF    Overflow   Cells
+====  ===============================================  =========  =========  =========  ========
+T1    slot FIFOs of 32 (128-entry lookup)              -83.0 ps   n/a        84 edges   18,002
+T2    T1 with skid gates and captured done pins        failed     n/a        2% of die  18,361
+T3    flow tables, FIFOs of 32                         +4.9 ps    +10.1 ps   0          n/a
+T4    T3 with the register port held off after reset   +9.7 ps    +10.4 ps   0          15,989
+R7    T4 with FIFOs of 48 on lanes of 103.68 um        +3.9 ps    +10.0 ps   1 edge     16,803
+====  ===============================================  =========  =========  =========  ========
 
 T1's setup figure is from global routing. Cells are those placed. In R7 the
 global route left one gcell edge one track over its adjusted capacity before
