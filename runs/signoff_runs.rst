@@ -768,3 +768,26 @@ local change. The class-run set was written in the class-run clone
 partition runs (load average 24 at its end), gave 10 passed and 0 failed in
 2,046 s. In a fresh clone at ``4d97f8e``, with the mended class-run flow and the
 scan check's search depth, it gave 10 passed and 0 failed in 1,416 s.
+
+13.5 One clean run of both revisions
+------------------------------------
+
+``make signoff SIGNOFF_JOBS=14`` was then run once more in a fresh clone at
+``ecaa6b0`` (the code of ``0470a5e`` with the records above), with an empty
+build folder and an empty home folder. It took 6,152 s: layouts 321 s, the
+four partition runs 2,385 s, the two tops 2,935 s, then both revisions' own
+checks. Every final DEF of both revisions is byte for byte the one of the
+runs above (base from ``cdd90d4``, class-run lane and top from
+``c785f22``), all six levels gave SIGNOFF PASS, and every figure of the
+tables above came out the same, with ``runs/signoff.csv`` identical. Every
+own check passed but the class-run lane's utilization (49.7%, pending).
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_lane-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pps_lane-classrun: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx-classrun: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-classrun: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   signoff: failed: classrun-check-floorplan-pps_lane

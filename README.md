@@ -29,22 +29,17 @@ so that the result port no longer idles behind markers when the four
 lanes' event bursts arrive together (bench run `shared_burst`), and the
 documents state the register port reset's clock limit.
 
-The figures come from two runs (`runs/signoff_runs.rst` section 13,
-`runs/classrun_runs.rst` section 9):
-
-- One `make signoff SIGNOFF_JOBS=14` in a fresh clone at `cdd90d4`, with an
-  empty build folder and an empty home folder, built both revisions and
-  ran every sign-off configuration and own check in 1 h 49 min. The base
-  levels and the class-run context partition passed there; the class-run
-  lane failed sign-off's clock check (port registers' clocks 52.6 ps from
-  their mean, against 44.4 ps).
-- The class-run lane's flow then delays its free clock tree to the gated
-  one (`c785f22`). The class-run lane and top were built and signed off
-  again in a second fresh clone at that flow, beside copies of the clean
-  run's base folders, and the class-run own checks were run there at
-  `0470a5e`, whose only change is the scan check's search depth. The base
-  levels' databases are unchanged by both commits (the base lane's and
-  context partition's clock tree stages rebuilt byte for byte).
+One `make signoff SIGNOFF_JOBS=14` in a fresh clone at `ecaa6b0` (the
+code of `0470a5e`), with an empty build folder and an empty home folder,
+built both revisions to GDS and ran all six sign-off configurations and
+both revisions' own checks in 1 h 43 min (`runs/signoff_runs.rst` section
+13.5). Its final DEFs and figures are byte for byte and figure for figure
+those of the two runs that the records describe in detail: the clean run
+at `cdd90d4`, where the base revision passed and the class-run lane failed
+sign-off's clock check (port registers' clocks 52.6 ps from their mean,
+against 44.4 ps), and the class-run lane and top rebuilt at `c785f22`
+with the class-run lane's free clock tree balanced to its gated one
+(`runs/signoff_runs.rst` section 13, `runs/classrun_runs.rst` section 9).
 
 - **Base revision: signed off.** SIGNOFF PASS at `pps_lane`, `pps_ctx` and
   `pps_slice`, with the locked die area goals judged, and every own check
@@ -105,12 +100,6 @@ revision's build folder.
   parts left, and removing either changes the scan core's architecture and
   the boundary token's timing that the specification fixes
   (`runs/classrun_runs.rst` sections 6, 7 and 9).
-- **Class-run sign-off in a second clone.** The clean run at `cdd90d4`
-  signed off the base revision and the class-run context partition; its
-  class-run lane failed the clock check. The class-run lane and top were
-  then built and signed off in a second fresh clone at `c785f22`, beside
-  copies of the clean run's base folders, and no single run from an empty
-  folder has yet built and signed off both revisions at `0470a5e`.
 - **Class-run lane clock tree.** Its input port registers, on the free
   clock ahead of the root gate, saw the clock 52.6 ps before the mean of
   its port registers at SS. Its flow now puts two delay buffers at the
