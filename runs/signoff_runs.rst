@@ -791,3 +791,36 @@ own check passed but the class-run lane's utilization (49.7%, pending).
    SIGNOFF PASS pps_ctx-classrun: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pps_slice-classrun: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
    signoff: failed: classrun-check-floorplan-pps_lane
+
+13.6 Clean run in the workspace at c9b3544
+------------------------------------------
+
+The machine was replaced after 13.5, and the build folder started empty.
+``make signoff SIGNOFF_JOBS=14`` was run in the project's workspace at
+``c9b3544`` (the code of ``0470a5e``), with an empty home folder. It took
+5,661 s: layouts 273 s, the four partition runs 2,275 s, the two tops
+2,624 s, then both revisions' own checks. In the workspace the lock check
+applies, so each level counts one check more than in 13.5; it passed at
+all six. ``runs/signoff.csv``, which the sign-off runs rewrite, came out
+byte for byte the committed file, and the own checks gave the figures of
+13.5 (flat timing hold +6.6 ps base and +6.8 ps class-run at FF, idle
+power 5.5% and 5.7%, IR sums 2.39% and 2.28%). The class-run lane's
+utilization misses as before (49.7%, pending).
+
+.. code-block:: text
+
+   SIGNOFF PASS pps_ctx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_ctx-classrun: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_lane-classrun: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pps_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pps_slice-classrun: 30 passed; not applicable: antenna, rebuilt, faults, record
+   MISS  utilization 49.7% of the core (6150 of 12367 um2, 47.1% of the outline), target 47.0 +- 1.5
+   signoff: failed: classrun-check-floorplan-pps_lane
+
+The partitions' timing views are written one corner a session (``mk/top.mk``,
+``flow/views/write_views.tcl``), so that the fast view does not take the
+slow corner's delays and hide hold misses at the top. The views of this run
+show it: the first clock-to-output arc of the lane (``cfg_rdata[31]``) starts
+at 378.7 ps in the SS view, 268.4 ps in TT and 206.1 ps in FF, and the
+context partition's (``scan_out[3]``) at 417.1, 301.0 and 234.7 ps.

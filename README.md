@@ -40,6 +40,10 @@ sign-off's clock check (port registers' clocks 52.6 ps from their mean,
 against 44.4 ps), and the class-run lane and top rebuilt at `c785f22`
 with the class-run lane's free clock tree balanced to its gated one
 (`runs/signoff_runs.rst` section 13, `runs/classrun_runs.rst` section 9).
+A third clean run, in the project's workspace at `c9b3544` on a new
+machine, where the lock check applies, gave SIGNOFF PASS at all six levels
+with LOCK passed, the same `runs/signoff.csv` and the same own-check
+figures in 1 h 34 min (`runs/signoff_runs.rst` section 13.6).
 
 - **Base revision: signed off.** SIGNOFF PASS at `pps_lane`, `pps_ctx` and
   `pps_slice`, with the locked die area goals judged, and every own check
@@ -77,8 +81,8 @@ with the class-run lane's free clock tree balanced to its gated one
 | CI | about 20 minutes | 10 passed, 0 failed in 23.6 minutes at `4d97f8e` (code of `0470a5e`), both revisions' steps included; 34.1 minutes at `cdd90d4` beside the clean run | | `bash .ci/run` |
 
 The lock check had nothing to compare in the clones, which lie outside
-the project's workspace; `signoff lock` in the workspace gave LOCK PASS at
-`0470a5e`. Figures at placement rest on ideal clocks and are
+the project's workspace; it passed at every level in the workspace run at
+`c9b3544`. Figures at placement rest on ideal clocks and are
 estimates. The hand-off sets were written in the two clones with
 `runs/signoff.csv` rewritten by their sign-off runs, so their manifests
 name the commits `cdd90d4` and `0470a5e` with `-dirty`.
