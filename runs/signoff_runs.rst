@@ -824,3 +824,9 @@ slow corner's delays and hide hold misses at the top. The views of this run
 show it: the first clock-to-output arc of the lane (``cfg_rdata[31]``) starts
 at 378.7 ps in the SS view, 268.4 ps in TT and 206.1 ps in FF, and the
 context partition's (``scan_out[3]``) at 417.1, 301.0 and 234.7 ps.
+
+After the run, ``make handoff`` wrote both revisions' hand-off sets (42
+files each, 22 s and 24 s) with manifests at the clean commit ``2c33e9b``.
+``bash .ci/run`` in a fresh clone at ``c9b3544`` with an empty home folder
+passed 10 steps and failed none in 588 s, the slice's function check
+(588 s) being the longest step; the load average was 3.05 at its end.

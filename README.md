@@ -78,14 +78,14 @@ figures in 1 h 34 min (`runs/signoff_runs.rst` section 13.6).
 | Flat timing, port paths judged | setup and hold met | setup +28.4 ps (SS), hold +6.6 ps (FF) | setup +17.4 ps, hold +6.8 ps | `make flat-timing` |
 | Scan shift through every chain | every chain intact | PASS at every level | PASS at every level | `make scan-sim-LEVEL` |
 | Four-state reset check | no control output unknown | PASS | PASS | `make xcheck-final` |
-| CI | about 20 minutes | 10 passed, 0 failed in 23.6 minutes at `4d97f8e` (code of `0470a5e`), both revisions' steps included; 34.1 minutes at `cdd90d4` beside the clean run | | `bash .ci/run` |
+| CI | about 20 minutes | 10 passed, 0 failed in 9.8 minutes at `c9b3544` (code of `0470a5e`) in a fresh clone with an empty home folder on the new machine, both revisions' steps included; 23.6 minutes at `4d97f8e` on the earlier machine | | `bash .ci/run` |
 
 The lock check had nothing to compare in the clones, which lie outside
 the project's workspace; it passed at every level in the workspace run at
 `c9b3544`. Figures at placement rest on ideal clocks and are
-estimates. The hand-off sets were written in the two clones with
-`runs/signoff.csv` rewritten by their sign-off runs, so their manifests
-name the commits `cdd90d4` and `0470a5e` with `-dirty`.
+estimates. `make handoff` after the workspace run wrote both revisions'
+hand-off sets (42 files each) with manifests that name the clean commit
+`2c33e9b`.
 
 The `make classrun-…` targets run the same checks on the class-run
 revision's build folder.
