@@ -196,7 +196,7 @@ of markers that come before it in the lane's stream, 0 to 15, and the
 markers come after every earlier item. An item of type 2 carries markers
 alone, 1 to 15 of them. The lane sends one only when 15 markers wait and
 another packet ends, or when it has nothing else on its way to the event
-port, so a marker takes no cycle of the event port while events follow it.
+port, and events that come after such an item wait for its slot.
 The top counts an item's markers in the item's first cycle at the head of
 its skid buffer, and removes an item of type 2 there in that cycle. Neither
 takes a cycle of ``rs_data``, where bits 23:20 are 0.

@@ -404,8 +404,9 @@ markers ride on its items as a count of the markers before each item
 (Hailstone-PPS Interface, Section 2.3). The lane keeps waiting markers in a
 counter and writes them with its next queue word of events. It writes a word
 of markers alone only when 15 wait and another packet ends, or when nothing
-else is on its way to the event port. A marker therefore takes no event port
-cycle while events follow it. The egress counts an item's markers in the
+else is on its way to the event port. A marker therefore takes an event port
+cycle of its own only in such a word, and events written after the word wait
+for that cycle. The egress counts an item's markers in the
 item's first cycle at the head of its skid buffer, and removes an item of
 markers alone there in the same cycle, so a marker never takes a cycle of
 ``rs_data``. Both matter because the throughput condition leaves no spare
@@ -694,9 +695,9 @@ the packet that it is receiving. Whole beats keep every input cycle at 16
 bytes. A 64-byte packet takes 16 scan cycles, more than the 9 that hide a
 context load. At 16 bytes a cycle, one event per 16 bytes is one event a
 cycle, which is what the egress sends, and a burst of 128 events fits a lane's
-event SRAM. The markers take no result cycle, and no event port cycle while
-events follow them, so the result port is never idle while a lane holds
-events behind markers (Section 7.2).
+event SRAM. The markers take no result cycle, and an event port cycle only
+as a word of markers alone, which a lane writes when 15 wait and another
+packet ends or when it has nothing else to send (Section 7.2).
 
 A packet stays in flight until its last event has left its lane's skid
 buffer in the egress (Section 7.2). During an

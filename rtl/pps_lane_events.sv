@@ -37,9 +37,10 @@ module pps_lane_events (
   //
   // A packet-end marker is not written as a word of its own. It waits here
   // and goes with the next word of events, whose first item carries it to
-  // the top, so a marker takes no event port cycle while events follow it.
-  // A word of markers alone is written only when 15 wait and a 16th comes,
-  // or when nothing else is on its way to the event port.
+  // the top. A word of markers alone is written only when 15 wait and a 16th
+  // comes, or when nothing else is on its way to the event port. A marker
+  // therefore takes an event port cycle of its own only in such a word, and
+  // events written after the word wait for that cycle.
   localparam int WORDS       = 128;
   localparam int FIELD_LSB   = EV_OFFSET_LSB;
   localparam int FIELD_BITS  = EV_SLOT_LSB - EV_OFFSET_LSB;
